@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and worked
+concrete cases through it. A second reading of the plan and the requirements added four
+cases about resets and captures. Each row gives the failing case, its severity, the fix
+now in the plan and the interface specification, and the testbench run (``+test=NAME``)
+or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A capture read during a pass in auto mode waited for the pass, then for the next
+       capture, and so on, so the register port starved.
+     - serious
+     - Every access has a bounded wait (the access table of the specification). Capture
+       reads during a pass use the idle read-write port, table reads during a table pass
+       take the next free cycle, disturbing writes are not done and flag
+       ``access_error``, and auto mode starts no capture while a capture access waits.
+     - ``auto``, ``tap_pass``, ``table_pass``, ``capture``: accesses to every resource
+       in auto mode and during each kind of pass, each timed against its bound
+   * - R2
+     - A ``clk_dsp`` reset cleared the acknowledge level and the read data while the
+       ``clk_reg`` synchronizer already held the acknowledge, so a read completed with
+       zero data. The mirror case cleared the held fields during sampling.
+     - serious
+     - Held request fields and read data have no reset and load only through the
+       handshake. The front end sees the ``clk_dsp`` reset state through its own
+       synchronizer and accepts an acknowledge only after seeing it low after release.
+     - ``reset_phase``: each reset alone at every phase of a read and a write;
+       ``reset_dsp``, ``reset_reg``
+   * - R3
+     - At 430,000 um² of cells the west column of the ring did not fit, and side tables
+       turned 90 degrees lost their via4 to the met5 straps.
+     - serious
+     - No macro is rotated. The plan states the minimum core for the ring and a fallback
+       ring. The floorplan sizes the core to the larger of the utilization target and
+       the ring.
+     - floorplan check in CI: macro orientation, column height and channel widths
+       against the outline
+   * - R4
+     - The central region could not hold all the logic at the planned density.
+     - serious
+     - Logic is budgeted by region (datapath in the centre, engine and capture control in
+       the channels beside their memories), with soft blockages only at channel mouths
+       and low density around the ``xpic_index`` instances.
+     - floorplan check in CI: density by region; global-route overflow after placement
+   * - R5
+     - The sizing rule could choose one tap, where the table read-modify-write had no
+       spare port cycle.
+     - moderate
+     - The read-modify-write takes a two-cycle slot per pair with forwarding, so one to
+       three taps are supported.
+     - the testbench at ``TAPS`` = 1, 2 and 3 (``make bench-taps``)
+   * - R6
+     - A table pass rebuilt u with coefficients that a tap pass had moved since the
+       capture, and a capture taken with the predistorter bypassed pushed the same
+       entries on every pass.
+     - moderate
+     - The trigger saves the coefficients and ``dpd_enable``, the table pass uses the
+       saved set, and a stale or bypassed capture is refused with ``pass_error``.
+     - ``table_pass``: a manual tap pass then a table pass on one capture, a bypassed
+       capture, a stale capture
+   * - R7
+     - Table updates below half an LSB were lost, and a plain shift biased them.
+     - moderate
+     - Shifted products are rounded to nearest, and four guard bits per part are kept in
+       byte 3 of each table word.
+     - ``table_pass``: small errors, every entry bit-exact against the model
+   * - R8
+     - A tap write was undone by the next tap pass, and rounding a full-scale
+       accumulator wrapped to -128.
+     - moderate
+     - A tap write loads the accumulator with the fraction cleared, the rounded value
+       saturates, and an aborted tap pass reloads the accumulators.
+     - ``tap_pass``: a tap write then a pass, full-scale accumulators, an abort mid-pass
+   * - R9
+     - Port to port the latency is ten cycles, not nine.
+     - moderate
+     - Latency is counted port to port, leaving two spare stages of the twelve.
+     - ``workload``: ``FIGURE latency_cycles``, held to 12 by the sign-off goal
+   * - R10
+     - No kit cell meets the macros' 40 ps input slew limit at the slow corner.
+     - moderate
+     - A register at each pin group, a run-time Liberty copy without the limit, a
+       reachable limit in the constraints, and the pins listed with that reason in the
+       sign-off configuration.
+     - the electrical check of the sign-off run
+   * - R11
+     - A ``clk_dsp`` reset during a table write could write a partial word.
+     - moderate
+     - Enable and strobe registers at the macro pins reset synchronously, and the reset
+       asserts on a clock edge.
+     - ``reset_dsp``: ``rst_dsp_n`` during a table pass and a register table write, every
+       entry checked afterwards
+   * - R12
+     - The pass busy count exceeds 512 x (``TAPS`` + 1) by the pipeline tail.
+     - minor
+     - The specification gives the slot cycles and a tail of at most 16 separately.
+     - ``workload``: ``FIGURE adapt_pass_cycles``, held by the sign-off goal
+   * - R13
+     - The cell limit of the sign-off configuration is twice the planned size.
+     - minor
+     - None. The limit is a ceiling. The plan keeps the estimate and the runs record the
+       measured count.
+     - runs table
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A control read is pending when ``clk_dsp`` alone is reset. The access completes
+       37.5 ns after release, and a ``clk_reg`` edge that sees both "released" and
+       "acknowledge high" at once had never seen the acknowledge low, so the front end
+       ignored it and both sides waited forever.
+     - serious
+     - The front end drops its request level while it sees ``clk_dsp`` in reset, and
+       takes the request again only after seeing the domain running and the
+       acknowledge low.
+     - ``reset_phase``: a ``clk_dsp`` reset during a pending control read, swept across
+       the ``clk_reg`` phase
+   * - S2
+     - After a ``clk_reg`` reset, a capture read that ``clk_dsp`` was still waiting on
+       acknowledged the next request, a table write, which was then lost.
+     - serious
+     - The ``clk_dsp`` side records a fall of the request level during an access,
+       completes that access without an acknowledge, and then takes the high level as a
+       new request with freshly sampled fields.
+     - ``reset_reg``: the capture read at ``FB_DELAY`` = 200, a ``clk_reg`` reset, then a
+       table write read back
+   * - S3
+     - An asynchronous reset edge just before a clock edge cleared the address and data
+       registers of a pending table write while its strobe stayed active, so entry 0
+       was overwritten.
+     - serious
+     - Both reset synchronizers assert as well as release on a clock edge, the macro
+       strobes reset synchronously, and the address and data registers have no reset.
+     - ``reset_dsp``: resets during table writes with every entry checked
+   * - S4
+     - Changing ``dpd_enable`` or ``FB_DELAY`` during a capture left a capture marked
+       valid whose pairs were taken with the wrong setting or misaligned.
+     - moderate
+     - The trigger saves ``FB_DELAY``, and a change of ``dpd_enable`` during the capture
+       marks it stale.
+     - ``capture``: both changes during a capture

@@ -1,0 +1,184 @@
+Design plan
+===========
+
+``xpic_tx`` is the transmit datapath of a dual-polarization microwave backhaul modem. It
+sits between the modulator and the DAC interface, precancels the cross-polarization
+leakage of the outdoor unit with a 2x2 complex filter, predistorts each polarization for
+its power amplifier with two gain tables, and adapts both from a joint capture of what it
+sent and what the observation receiver saw. It is built flat in sky130hd as one level,
+``xpic_tx``, with eight of the kit's OpenRAM macros. What the ports and registers do is
+given in the interface specification; this plan gives the structure, the clocking, the
+floorplan and the budgets behind it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - instances
+     - function
+   * - ``xpic_tx``
+     - top
+     - ports, wiring, the eight memory wrappers
+   * - ``xpic_precancel``
+     - ``u_precancel``
+     - modulator port registers, cross-tap history and the 2x2 complex filter
+   * - ``xpic_predistort``
+     - ``u_predistort_h``, ``u_predistort_v``
+     - table index, table reads, two complex multiplies, DAC port register
+   * - ``xpic_index``
+     - two in the datapath, two in the engine
+     - squared magnitude and table index (the ECO changes this file only)
+   * - ``xpic_capture``
+     - ``u_capture``
+     - trigger, saved coefficients, reference and feedback capture writes,
+       observation port registers
+   * - ``xpic_lms``
+     - ``u_lms``
+     - tap and table passes, tap accumulators, datapath coefficients
+   * - ``xpic_cmac``
+     - four in the engine
+     - pipelined 13 x 13 complex multiply
+   * - ``xpic_regs``
+     - ``u_regs``
+     - register bank, commands, auto sequencer, read-write port arbitration
+   * - ``xpic_reg_bridge``
+     - ``u_bridge``
+     - ``clk_reg`` front end and the request and acknowledge crossings
+   * - ``xpic_table_ram``
+     - ``u_table_h0``, ``u_table_h1``, ``u_table_v0``, ``u_table_v1``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8`` with pin and data registers
+   * - ``xpic_capture_ram``
+     - ``u_cap_ref_h``, ``u_cap_ref_v``, ``u_cap_fb_h``, ``u_cap_fb_v``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` with pin and data registers
+   * - ``xpic_sync``, ``xpic_reset_sync``, ``xpic_clock_gate``
+     - several
+     - two-flop synchronizers, reset synchronizers, ``sdlclkp`` clock gates
+
+Clocks and resets
+-----------------
+
+``clk_dsp`` (80 MHz, from the DAC clock) clocks everything except the register front end,
+which runs on ``clk_reg`` (25 MHz, asynchronous). The engine, the capture control, the tap
+accumulators and the register bank are clock gated by ``sdlclkp`` cells whose test enable
+is ``scan_en``. The real-time datapath is not gated.
+
+Each reset input passes through a two-flop synchronizer with no reset of its own, so the
+internal reset both asserts and releases on a clock edge. The synchronized reset then
+drives the asynchronous reset pins of the domain's registers. Synchronous assertion keeps
+the memories safe. A reset edge that lands between two clock edges would otherwise clear
+the address and data registers of a pending write before the strobe, and the macro would
+latch a mixture. The enable and write strobe registers at the macro pins also reset
+synchronously, so they stay clocked in reset, and the address and data registers there
+have no reset at all. In scan mode a multiplexer bypasses each synchronizer.
+
+Two crossings join the domains. A request level goes from ``clk_reg`` to ``clk_dsp``
+through a two-flop synchronizer, and the request fields, held in registers without reset,
+are sampled once it arrives. An acknowledge level and a "running" flag return through two
+more synchronizers, and the read data, held in a ``clk_dsp`` register without reset, is
+sampled once the acknowledge arrives. The front end drops its request level while it
+sees ``clk_dsp`` in reset and raises it again after release, so an access taken before a
+``clk_dsp`` reset is repeated and never hangs. The ``clk_dsp`` side records a fall of the
+request level during an access and then completes that access without an acknowledge,
+so an access left over from a ``clk_reg`` reset cannot acknowledge a new one.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - modulator port registers at the west edge
+   * - 1
+     - precanceller products, 8 x 12 bits, one per tap and part
+   * - 2
+     - tap sum, round and clamp to u
+   * - 3
+     - squares of u in ``xpic_index``
+   * - 4
+     - table index into the read-address registers at each table's pins
+   * - 5
+     - table read port latches the index
+   * - 6
+     - read data register at each table's pins
+   * - 7
+     - partial products of the two complex 12 x 12 multiplies
+   * - 8
+     - complex sums P0 and P1
+   * - 9
+     - y = P0[n] + P1[n-1], round and clamp, into the DAC port register
+
+A sample driven onto ``mod_h`` in cycle t appears on ``dac_h`` in cycle t + 10. The
+specification allows 12, so two wire stages remain for placement, and the index register
+could give way to the macro's own address latch if a third were needed.
+
+Memories
+--------
+
+Each macro stands behind a wrapper whose pin registers drive the macro pins directly, so
+every pin group has a register beside it. The table read data arrives 0.35 to 0.5 ns after
+the falling edge, which leaves about 5 ns of the second half period for the wire from
+``dout1`` to the data register. Both wrappers forward a write to the read data register
+when the read port reads the written address in the same cycle, because the macro's read
+is undefined then.
+
+The macros have typical Liberty only, so the constraints derate them by 10% and every
+figure that rests on them is an estimate. Their address, mask and enable inputs carry a
+40 ps slew limit that no kit cell meets at the slow corner. The flow reads a run-time copy
+of their Liberty without that limit, the constraints set a reachable limit on those pins,
+and the sign-off configuration lists them with that reason.
+
+Timing budgets
+--------------
+
+Budgets count from the mean clock arrival at the registers, because the modulator and DAC
+interface are balanced to the same insertion delay. At 12.5 ns with 0.3 ns of setup
+uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside
+     - left inside
+   * - modulator to port register
+     - 5.0 ns
+     - 7.2 ns, for a buffer and the wire from the west edge
+   * - observation to port register
+     - 6.5 ns
+     - 5.7 ns, from the south edge
+   * - DAC port register to pin
+     - 6.0 ns
+     - 6.2 ns, for clock to output and the wire to the east edge
+   * - register port, each way
+     - 20 ns of 40 ns
+     - 19.7 ns
+   * - table read data to data register
+     - falling edge plus 0.5 ns, derated
+     - about 5 ns
+
+The crossings are bounded at 10 ns by ``set_max_delay -ignore_clock_latency``, with their
+hold checks removed, so the two-flop synchronizers see a bounded skew between the request
+level and the held fields they qualify.
+
+Test
+----
+
+Every flop is replaced by its scan twin during layout. The scan chains are stitched by
+location: seven chains on ``clk_dsp`` and one on ``clk_reg``, so no chain crosses a clock,
+and no chain ends on a synchronizer's first stage. Clock gates pass the clock while
+``scan_en`` is high.
+
+ECO provisions
+--------------
+
+The frozen design truncates the table index. The ECO changes the four ``xpic_index``
+instances to round to nearest and clamp at 255 (the rounded value reaches 256 only near
+full scale). It is a script on the routed database that adds at most 200 cells and moves
+at most 500, and it keeps the macros, pins, grid and clock tree. Local density around the
+four ``xpic_index`` instances is held below 55% so that the new cells find room.
