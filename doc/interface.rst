@@ -110,7 +110,9 @@ While the ``clk_dsp`` domain is in reset:
   edge is either done whole or not done, so every word holds its old or its new value.
 - A register access that was in progress is performed again after release, because the
   request is made of levels that the requester still holds. No register has a read side
-  effect, and status bits are cleared by writing one.
+  effect, and status bits are cleared by writing one. A write whose acknowledge was
+  already on its way when the reset began may land before the reset, after it, or both,
+  so the register then holds either its reset value or the written value.
 - No access is acknowledged with data produced in reset. An access that the domain
   finished just before its reset can still be acknowledged, with its own data, in the
   first ``clk_reg`` cycles of the reset, because the acknowledge is already on its way

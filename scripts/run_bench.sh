@@ -1,0 +1,105 @@
+#!/usr/bin/env bash
+# Testbench build and runs
+
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+build=build/bench
+kit=$build/kit
+runs=(
+  "+test=workload"
+  "+test=registers"
+  "+test=datapath +seed=3"
+  "+test=capture"
+  "+test=tap_pass"
+  "+test=table_pass"
+  "+test=auto"
+  "+test=reset_dsp"
+  "+test=reset_reg"
+  "+test=reset_phase"
+)
+period_ns=${PERIOD_NS:-12.5}
+only=${1:-}
+
+mkdir -p "$kit" "$build/logs"
+
+# Copy the kit models that the RTL instantiates
+echo "run_bench: kit models into $kit"
+sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+cp "$sram/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$sram/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$kit/"
+
+# Silence the per-access messages of the SRAM models unless SRAM_VERBOSE=1, because they
+# print four lines per cycle and slow the runs down.
+if [ "${SRAM_VERBOSE:-0}" != 1 ]; then
+  sed -i 's/^  parameter VERBOSE = 1 ;/  parameter VERBOSE = 0 ;/' "$kit"/sky130_sram_*.v
+fi
+awk '/^primitive sky130_fd_sc_hd__udp_dlatch\$P \(/,/^endprimitive/' "$cells/primitives.v" > "$kit/udp_dlatch.v"
+
+# Take the functional model without power pins, the third of the four in the kit file.
+awk '/^module sky130_fd_sc_hd__sdlclkp_4 \(/ { n++; if (n == 3) keep = 1 }
+     keep { print }
+     keep && /^endmodule/ { exit }' "$cells/sky130_fd_sc_hd.v" > "$kit/sdlclkp_4.v"
+if ! grep -q "endmodule" "$kit/sdlclkp_4.v" || ! grep -q "endprimitive" "$kit/udp_dlatch.v"; then
+  echo "run_bench: clock gate model not found in the kit" >&2
+  exit 1
+fi
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+obj=$build/obj
+
+# Build another tap count from a copy of the top, since the bench overrides no parameter
+if [ -n "${TAPS:-}" ]; then
+  mkdir -p "$build/taps$TAPS"
+  sed "s/parameter int TAPS = [0-9]*/parameter int TAPS = $TAPS/" rtl/xpic_tx.sv > "$build/taps$TAPS/xpic_tx.sv"
+  if ! grep -q "parameter int TAPS = $TAPS\b" "$build/taps$TAPS/xpic_tx.sv"; then
+    echo "run_bench: no TAPS parameter to set in rtl/xpic_tx.sv" >&2
+    exit 1
+  fi
+  rtl=${rtl/rtl\/xpic_tx.sv/$build/taps$TAPS/xpic_tx.sv}
+  obj=$build/obj_taps$TAPS
+  echo "run_bench: TAPS set to $TAPS in a copy of the top"
+fi
+
+# Build
+echo "run_bench: verilator build"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps --top-module xpic_tx_tb -Mdir "$obj" -o xpic_tx_tb \
+  "$kit/udp_dlatch.v" "$kit/sdlclkp_4.v" \
+  "$kit/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$kit/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
+  $rtl model/xpic_model.sv tb/xpic_tx_tb.sv > "$build/logs/build.log" 2>&1 || {
+  tail -40 "$build/logs/build.log" >&2
+  echo "run_bench: build failed" >&2
+  exit 1
+}
+
+# Run every entry and keep the verdict of each
+failed=0
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  if [ -n "$only" ] && [[ "$name" != *"$only"* ]]; then
+    continue
+  fi
+  log="$build/logs/$name${TAPS:+,taps=$TAPS}.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$obj/xpic_tx_tb" $run ${EXTRA_PLUSARGS:-} "+period_ns=$period_ns" > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|^ERROR\|%Error" "$log"; then
+    printf 'run_bench: %-24s pass  %6.2f s\n' "$name" "$seconds"
+  else
+    printf 'run_bench: %-24s FAIL  %6.2f s  (%s)\n' "$name" "$seconds" "$log"
+    grep -m 5 "^ERROR\|%Error" "$log" | sed 's/^/    /' || true
+    failed=$((failed + 1))
+  fi
+  grep "^FIGURE" "$log" | sed 's/^/    /' || true
+done
+printf 'run_bench: all runs %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+
+if [ "$failed" -ne 0 ]; then
+  echo "run_bench: $failed runs failed"
+  exit 1
+fi
+echo "run_bench: every run passed"
