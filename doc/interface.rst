@@ -423,10 +423,13 @@ Auto mode
 With ``auto_enable`` at 1 the engine repeats a capture followed by a pass. The first pass
 is a tap pass. After a completed tap pass the next is a table pass if ``dpd_enable`` is 1,
 and a tap pass otherwise; after a table pass the next is a tap pass. A pass that is
-refused (invalid or stale capture) sets ``pass_error`` and does not change the order. The
-next capture starts once the pass has ended, or at once after a refused pass, but never
-while a register access to a capture is waiting. Clearing ``auto_enable`` lets the running
-capture or pass finish.
+refused (invalid or stale capture, or a table pass on a capture with ``capture_dpd`` = 0)
+sets ``pass_error`` and does not change the order. Setting ``auto_enable`` from 0 to 1
+starts the order again with a capture and a tap pass, and the kind of every later pass is
+chosen when that pass starts, from ``dpd_enable`` at that time. The next capture starts
+once the pass has ended, or at once after a refused pass, but never while a register
+access to a capture is waiting. Clearing ``auto_enable`` lets the running capture or pass
+finish.
 
 Register access during captures and passes
 ------------------------------------------

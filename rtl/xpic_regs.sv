@@ -120,6 +120,7 @@ module xpic_regs #(
 
     logic            auto_enable;
     logic            pass_kind;
+    logic            restart_q;
     logic [15:0]     pass_count;
     logic            status_capture_done;
     logic            status_pass_done;
@@ -359,12 +360,17 @@ module xpic_regs #(
         if (!rst_n) begin
             sequence_state <= SEQUENCE_IDLE;
             last_tap       <= 1'b0;
+            restart_q      <= 1'b0;
         end else begin
             sequence_state <= sequence_next;
+
+            // Let a restart win over the end of a pass that was still running
             if (auto_rise) begin
-                last_tap <= 1'b0;
+                last_tap  <= 1'b0;
+                restart_q <= sequence_state == SEQUENCE_PASSING;
             end else if (sequence_state == SEQUENCE_PASSING && pass_done) begin
-                last_tap <= ~pass_kind;
+                last_tap  <= ~pass_kind & ~restart_q;
+                restart_q <= 1'b0;
             end
         end
     end

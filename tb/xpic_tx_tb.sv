@@ -39,6 +39,7 @@ module xpic_tx_tb;
   localparam logic [31:0] PASS_KIND = 32'h004;
   localparam logic [31:0] CAPTURE_VALID = 32'h008;
   localparam logic [31:0] CAPTURE_STALE = 32'h010;
+  localparam logic [31:0] CAPTURE_DPD = 32'h020;
   localparam logic [31:0] CAPTURE_DONE = 32'h100;
   localparam logic [31:0] PASS_DONE = 32'h200;
   localparam logic [31:0] DROPPED = 32'h400;
@@ -1153,15 +1154,38 @@ module xpic_tx_tb;
       capture.dpd = base_dpd;
     endtask
 
-    // Find the capture start from the reference words and check the words against the streams.
-    task automatic finish_capture(bit expect_valid, string what, bit check_stale = 1'b1);
+    // Find the capture start between two edges from four reference words, because modulator
+    // gaps can make two alike.
+    task automatic locate_capture(int from, int to, string what, output int start);
       logic [31:0] w0;
       logic [31:0] w1;
       logic [31:0] w2;
       logic [31:0] w3;
       logic [31:0] v0;
-      logic [31:0] s;
       int found;
+      reg_read(CAPTURES, w0);
+      reg_read(CAPTURES + 1, w1);
+      reg_read(CAPTURES + 2, w2);
+      reg_read(CAPTURES + 3, w3);
+      reg_read(CAPTURES + 12'h200, v0);
+      found = 0;
+      start = -1;
+      for (int e = from; e <= to; e++)
+        if (stream.x_h[e] == w0[23:0] && stream.x_h[e + 1] == w1[23:0] && stream.x_h[e + 2] == w2[23:0]
+            && stream.x_h[e + 3] == w3[23:0] && stream.x_v[e] == v0[23:0]) begin
+          found++;
+          start = e;
+        end
+      if (found != 1) begin
+        fail($sformatf("%s: %0d places between cycles %0d and %0d match the reference capture (%06x %06x %06x)",
+                       what, found, from, to, w0, w1, v0));
+        start = from;
+      end
+    endtask
+
+    // Find the capture start from the reference words and check the words against the streams.
+    task automatic finish_capture(bit expect_valid, string what, bit check_stale = 1'b1);
+      logic [31:0] s;
       int start;
       int words[$];
 
@@ -1182,25 +1206,7 @@ module xpic_tx_tb;
       if (s[5] != capture.dpd)
         fail($sformatf("%s: capture_dpd is %b, expected %b", what, s[5], capture.dpd));
 
-      // Locate the start from four reference words, because modulator gaps can make two alike
-      reg_read(CAPTURES, w0);
-      reg_read(CAPTURES + 1, w1);
-      reg_read(CAPTURES + 2, w2);
-      reg_read(CAPTURES + 3, w3);
-      reg_read(CAPTURES + 12'h200, v0);
-      found = 0;
-      start = -1;
-      for (int e = capture_req + 1; e <= capture_ack; e++)
-        if (stream.x_h[e] == w0[23:0] && stream.x_h[e + 1] == w1[23:0] && stream.x_h[e + 2] == w2[23:0]
-            && stream.x_h[e + 3] == w3[23:0] && stream.x_v[e] == v0[23:0]) begin
-          found++;
-          start = e;
-        end
-      if (found != 1) begin
-        fail($sformatf("%s: %0d places between cycles %0d and %0d match the reference capture (%06x %06x %06x)",
-                       what, found, capture_req + 1, capture_ack, w0, w1, v0));
-        start = capture_req + 1;
-      end
+      locate_capture(capture_req + 1, capture_ack, what, start);
       capture.align(stream, start, capture_delay);
       capture_exists = 1'b1;
       if (capture.valid != expect_valid)
@@ -1289,8 +1295,8 @@ module xpic_tx_tb;
       end
     endtask
 
-    // Pass end and its checks
-    task automatic finish_pass(string what);
+    // Pass end and its checks; keep_status leaves the STATUS events for the caller.
+    task automatic finish_pass(string what, bit keep_status = 1'b0);
       logic [31:0] s;
       int slots;
       slots = WORDS * (taps + 1);
@@ -1319,7 +1325,8 @@ module xpic_tx_tb;
         fail($sformatf("%s: BUSY_CYCLES %0d, expected %0d plus at most 16", what, s, slots));
       expect_status_window(pass_ack, pass_req + slots - 2, PASS_BUSY, 1'b1, "pass_busy before the pass end");
       expect_status_window(pass_ack + slots + 18, NEVER, PASS_BUSY, 1'b0, "pass_busy after the pass end");
-      clear_status();
+      if (!keep_status)
+        clear_status();
       if (pass_table) begin
         check_tables(predicted, reached_h, reached_v, what);
         base_tables.copy_from(predicted);
@@ -1471,7 +1478,9 @@ module xpic_tx_tb;
       logic [31:0] w;
       logic [11:0] unmapped[$];
       logic [15:0] extremes[$];
+      logic [11:0] targets[$];
       int e;
+      bit runs;
 
       gen_mode = GEN_FREE;
       gap_percent = 20;
@@ -1574,6 +1583,42 @@ module xpic_tx_tb;
       clear_status();
       expect_status(32'hffff_ffff, 32'h0, "STATUS cleared");
 
+      // Raise every event bit: capture and pass done, a refused write, a dropped command
+      // and a refused table pass.
+      note("STATUS events through writes to other registers");
+      gap_percent = 5;
+      set_mu(4, 6);
+      trigger(0);
+      finish_capture(1'b1, "capture for the STATUS events");
+      start_pass(1'b0, runs);
+      wait_dsp(50);
+      write_tap(1'b0, 0, 16'h1234, 1'b0);
+      reg_write(COMMAND, CMD_TRIGGER);
+      finish_pass("tap pass for the STATUS events", 1'b1);
+      reg_write(COMMAND, CMD_TABLE_PASS);
+      expect_status(STICKY, STICKY, "every event bit raised");
+
+      // Write the other registers with bits 8 to 12 set
+      targets = '{CONTROL, COMMAND, FB_DELAY, MU_TAPS, MU_TABLE, PASS_COUNT, BUSY_CYCLES, IDENT,
+                  12'h009, CAPTURES + 12'h123};
+      foreach (targets[i]) begin
+        reg_write(targets[i], targets[i] == FB_DELAY ? 32'h1f00 | fb_delay :
+                              targets[i] == MU_TAPS ? 32'h1f00 | mu_taps :
+                              targets[i] == MU_TABLE ? 32'h1f00 | mu_table : 32'h0000_1f00);
+        expect_status(STICKY, STICKY, $sformatf("event bits after a write to %03x", targets[i]));
+      end
+      write_tap(1'b1, 0, 16'h1f05);
+      expect_status(STICKY, STICKY, "event bits after a tap write");
+      write_table(H0, 9, 32'h00a4_1f00);
+      expect_status(STICKY, STICKY, "event bits after a table write");
+
+      // Clear one bit at a time
+      for (int b = 8; b <= 12; b++) begin
+        reg_write(STATUS, 32'h1 << b);
+        expect_status(STICKY, STICKY & ~((32'h2 << b) - 32'h100), $sformatf("STATUS bit %0d written", b));
+      end
+      expect_status(~CAPTURE_VALID, 32'h0, "STATUS after every event bit was cleared");
+
       note("predistorter enable at idle");
       load_tables(0, 0, 50);
       gen_mode = GEN_IDLE;
@@ -1673,6 +1718,33 @@ module xpic_tx_tb;
       for (int i = 0; i < 8; i++) begin
         write_table(i % 2 ? H1 : H0, 255, gain_word(1024 - 100 * i, 60 * i));
         write_table(i % 2 ? V1 : V0, 255, gain_word(800 + 90 * i, -70 * i));
+      end
+      wait_dsp(30);
+
+      // Use entries 100 and 228, which differ only in address bit 7.
+      note("table writes into an entry below 128 being read");
+      for (int t = 0; t < 4; t++) begin
+        write_table(t, 100, gain_word(t % 2 ? 150 : 1100, -90));
+        write_table(t, 228, gain_word(t % 2 ? -200 : 950, 120));
+      end
+      settle();
+      const_h = 24'h503503;
+      const_v = 24'h78f78f;
+      wait_dsp(20);
+      for (int i = 0; i < 8; i++) begin
+        write_table(i % 2 ? H1 : H0, 100, gain_word(1000 - 60 * i, 40 * i - 150));
+        write_table(i % 2 ? V1 : V0, 228, gain_word(700 + 50 * i, 90 - 30 * i));
+      end
+      wait_dsp(30);
+
+      // Swap the entries, so that H reads 228 while the port writes entry 100 of H.
+      note("table writes into the entry 128 below the one being read");
+      const_h = 24'h78f78f;
+      const_v = 24'h503503;
+      wait_dsp(20);
+      for (int i = 0; i < 8; i++) begin
+        write_table(i % 2 ? H1 : H0, 100, gain_word(600 + 70 * i, 200 - 45 * i));
+        write_table(i % 2 ? V1 : V0, 100, gain_word(1200 - 40 * i, 25 * i));
       end
       wait_dsp(30);
 
@@ -2044,7 +2116,157 @@ module xpic_tx_tb;
       return AT_ONCE;
     endfunction
 
+    // Wait for the pass of auto mode that follows count passes, and return STATUS while it runs.
+    task automatic watch_auto_pass(int count, output bit seen, output logic [31:0] s);
+      logic [31:0] count_start;
+      logic [31:0] count_end;
+      seen = 1'b0;
+      for (int polls = 0; polls < 200; polls++) begin
+        wait_dsp(40);
+        reg_read(PASS_COUNT, count_start);
+        read_status(s);
+        reg_read(PASS_COUNT, count_end);
+        if (s[11] || count_end != count)
+          return;
+        if (s[1] && count_start == count) begin
+          seen = 1'b1;
+          return;
+        end
+      end
+    endtask
+
+    // Wait until no capture or pass runs.
+    task automatic wait_auto_idle();
+      logic [31:0] s;
+      for (int polls = 0; polls < 200; polls++) begin
+        wait_dsp(40);
+        read_status(s);
+        if (!s[0] && !s[1])
+          return;
+      end
+      fail("the engine did not stop after auto mode was cleared");
+    endtask
+
+    // Start auto mode without dpd_enable and return where its first capture started, read
+    // while the first tap pass runs. Nothing is accessed around the capture end, so that
+    // the schedule of the engine depends only on the start.
+    task automatic start_auto_run(output int start);
+      logic [31:0] s;
+      int from;
+      write_control(1'b0, 1'b1);
+      from = access_req_cycle;
+      wait_dsp(WORDS + fb_delay + 200);
+      read_status(s);
+      if ((s & (PASS_BUSY | PASS_KIND | PASS_ERROR)) != PASS_BUSY)
+        fail($sformatf("STATUS %s in auto mode, expected the first tap pass running", hex(s)));
+      locate_capture(from, cycle, "first capture of auto mode", start);
+    endtask
+
+    // Clear auto mode and wait for the engine
+    task automatic stop_auto_run();
+      write_control(1'b0, 1'b0);
+      wait_auto_idle();
+      clear_status();
+    endtask
+
+    // Set dpd_enable between the end of a capture taken without it and the start of the next
+    // pass, which must then be refused as a table pass. The window is three cycles wide, so
+    // each attempt moves the write one cycle towards the boundary between a refusal and a tap
+    // pass that started first.
+    task automatic auto_dpd_at_capture_end();
+      logic [31:0] s;
+      int first_start;
+      int second_start;
+      int period;
+      int offset;
+      int target;
+      int refused;
+      int late;
+
+      note("dpd_enable set at the end of an auto capture taken without it");
+      stop_auto_run();
+
+      // Measure the time from one auto capture to the next
+      start_auto_run(first_start);
+      wait_until(first_start + 2 * (WORDS + fb_delay) + WORDS * (taps + 1) + 16 + 80);
+      locate_capture(first_start + 1, cycle, "second capture of auto mode", second_start);
+      period = second_start - first_start;
+      note($sformatf("auto captures start %0d cycles apart", period));
+      stop_auto_run();
+
+      // Step the write across the start of the pass
+      offset = -9;
+      refused = 0;
+      late = 0;
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        start_auto_run(first_start);
+        target = first_start + period + WORDS + fb_delay + offset;
+        if (cycle > target - 2)
+          fail("bench: the capture start was read too late to aim the write");
+        wait_until(target - 2);
+        write_control(1'b1, 1'b1);
+        wait_dsp(60);
+        read_status(s);
+        if ((s & (PASS_BUSY | PASS_KIND | CAPTURE_DPD)) == (PASS_BUSY | PASS_KIND)) begin
+          fail("a table pass runs on a capture taken with dpd_enable at 0");
+        end else if ((s & (PASS_BUSY | PASS_KIND)) == PASS_BUSY) begin
+          note($sformatf("write at offset %0d came after the tap pass started", offset));
+          late++;
+          offset--;
+        end else if ((s & (PASS_BUSY | PASS_ERROR)) == PASS_ERROR) begin
+          note($sformatf("write at offset %0d: the pass was refused", offset));
+          refused++;
+          offset++;
+        end else begin
+          note($sformatf("write at offset %0d: STATUS %s", offset, hex(s)));
+          offset++;
+        end
+        stop_auto_run();
+      end
+      if (refused == 0 || late == 0)
+        fail($sformatf("bench: the writes fell on one side of the pass start only (%0d refused, %0d late)", refused, late));
+    endtask
+
     // Auto mode
+    // Set auto_enable again while a tap pass runs, which must restart the order
+    task automatic test_auto_restart_in_pass();
+      logic [31:0] s;
+      bit seen;
+      gen_mode = GEN_FREE;
+      load_tables(0, 7, 150);
+      set_small_taps();
+      set_mu(3, 5);
+      allow_h = entries(0, 7);
+      allow_v = entries(0, 7);
+      gen_mode = GEN_TABLE;
+      obs_mode = OBS_ECHO;
+      echo_delay = 16;
+      echo_noise = 0;
+      set_fb_delay(16);
+      wait_dsp(16);
+      write_control(1'b1, 1'b0);
+      write_control(1'b1, 1'b1);
+      watch_auto_pass(0, seen, s);
+      note($sformatf("first pass seen %b STATUS %s", seen, hex(s)));
+      write_control(1'b1, 1'b0);
+      write_control(1'b1, 1'b1);
+      read_status(s);
+      note($sformatf("auto_enable cleared and set again while that pass runs, STATUS %s", hex(s)));
+      for (int i = 0; i < 100; i++) begin
+        wait_dsp(40);
+        reg_read(PASS_COUNT, s);
+        if (s == 1)
+          break;
+      end
+      note($sformatf("first pass ended, PASS_COUNT %0d", s));
+      watch_auto_pass(1, seen, s);
+      note($sformatf("next pass seen %b STATUS %s (pass_kind %b)", seen, hex(s), s[2]));
+      if (seen && s[2])
+        fail("the first pass after auto_enable was set again was a table pass");
+      write_control(1'b1, 1'b0);
+      wait_auto_idle();
+    endtask
+
     task automatic test_auto();
       logic [31:0] s;
       logic [31:0] v;
@@ -2053,6 +2275,7 @@ module xpic_tx_tb;
       int count;
       int count_before;
       int polls;
+      bit seen;
 
       gen_mode = GEN_FREE;
       load_tables(0, 7, 150);
@@ -2151,6 +2374,24 @@ module xpic_tx_tb;
       check_taps("taps after auto mode");
       clear_status();
 
+      // Set auto mode again after a tap pass, which a table pass would follow without the restart.
+      note("auto mode set again after a tap pass");
+      write_control(1'b1, 1'b1);
+      watch_auto_pass(pass_count, seen, s);
+      if (s[11])
+        fail("the first pass after auto_enable was set again was refused");
+      else if (!seen)
+        fail("the first pass after auto_enable was set again was never seen running");
+      else if (s[2])
+        fail("the first pass after auto_enable was set again was a table pass");
+      write_control(1'b1, 1'b0);
+      wait_auto_idle();
+      pass_count++;
+      expect_read(PASS_COUNT, pass_count, "PASS_COUNT after auto mode was set again");
+      expect_status(PASS_DONE | PASS_BUSY | PASS_ERROR, PASS_DONE, "pass after auto mode was set again");
+      check_taps("taps after auto mode was set again");
+      clear_status();
+
       note("auto mode cleared during a capture");
       write_control(1'b1, 1'b1);
       expect_status(CAPTURE_BUSY, CAPTURE_BUSY, "capture in auto mode");
@@ -2159,7 +2400,7 @@ module xpic_tx_tb;
       expect_status(CAPTURE_BUSY | CAPTURE_DONE | PASS_BUSY, CAPTURE_DONE, "capture that auto mode left running");
       wait_dsp(200);
       expect_status(PASS_BUSY | PASS_DONE | PASS_ERROR, 32'h0, "no pass after auto mode was cleared");
-      expect_read(PASS_COUNT, 3, "PASS_COUNT with auto mode cleared");
+      expect_read(PASS_COUNT, pass_count, "PASS_COUNT with auto mode cleared");
       clear_status();
 
       note("abort in auto mode");
@@ -2170,7 +2411,8 @@ module xpic_tx_tb;
       expect_read(CONTROL, 32'h1, "CONTROL after abort in auto mode");
       wait_dsp(WORDS + 16 + 100);
       expect_status(CAPTURE_BUSY | PASS_BUSY | CAPTURE_DONE, 32'h0, "engine after abort in auto mode");
-      write_control(1'b0, 1'b0);
+
+      auto_dpd_at_capture_end();
     endtask
 
     // clk_dsp reset alone
@@ -2594,7 +2836,10 @@ module xpic_tx_tb;
       "capture": bench.test_capture();
       "tap_pass": bench.test_tap_pass();
       "table_pass": bench.test_table_pass();
-      "auto": bench.test_auto();
+      "auto": begin
+        bench.test_auto();
+        bench.test_auto_restart_in_pass();
+      end
       "reset_dsp": bench.test_reset_dsp();
       "reset_reg": bench.test_reset_reg();
       "reset_phase": bench.test_reset_phase();
