@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/xpic_tx/1_synth.v"
-odb = "build/xpic_tx/6_final.odb"
-gds = "build/xpic_tx/6_final.gds"
+synth = "build/xpic_tx/synth.v"
+odb = "build/xpic_tx/final.odb"
+gds = "build/xpic_tx/xpic_tx.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,46 @@
+# xpic_tx build
+
+SHELL := /bin/bash
+CONFIG := signoff/xpic_tx.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: help ci bench bench-taps reset-x function early signoff clean
+
+help:
+	@echo "make bench         testbench runs on the RTL"
+	@echo "make bench-taps    the testbench at one, two and three taps"
+	@echo "make reset-x       four-state reset simulation"
+	@echo "make function      sign-off function checks on the RTL"
+	@echo "make place         the flow through detailed placement"
+	@echo "make early         sign-off constraint checks on the placed database"
+	@echo "make ci            what continuous integration runs"
+	@echo "make signoff       every level to GDS and the whole sign-off"
+
+include flow/flow.mk
+
+# Simulate
+bench:
+	bash scripts/run_bench.sh
+
+bench-taps:
+	TAPS=1 bash scripts/run_bench.sh
+	TAPS=2 bash scripts/run_bench.sh
+	TAPS=3 bash scripts/run_bench.sh
+
+reset-x:
+	bash scripts/run_reset_x.sh
+
+# Sign-off checks that need only the sources
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+
+# Sign-off constraint checks on the placed database
+early: $(FLOW_BUILD)/placed.odb
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/placed.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf build/xpic_tx build/bench build/signoff
+
+# Everything that continuous integration runs
+ci:
+	bash scripts/ci.sh

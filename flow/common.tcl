@@ -1,0 +1,205 @@
+# Shared steps of the OpenROAD stages
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+file mkdir $report_dir
+
+# Read the database of a stage
+proc read_stage {name} {
+  read_db $::build_dir/$name.odb
+}
+
+# Write the database of a stage
+proc write_stage {name} {
+  write_db $::build_dir/$name.odb.tmp
+  file rename -force $::build_dir/$name.odb.tmp $::build_dir/$name.odb
+}
+
+# Load Liberty for the named corners, the SRAMs' typical view at each
+proc read_corner_libs {names} {
+  set wanted {}
+  foreach {corner lib rc} $::corners {
+    if {$corner in $names} { lappend wanted $corner $lib }
+  }
+  define_corners {*}[dict keys $wanted]
+  foreach {corner lib} $wanted {
+    read_liberty -corner $corner $::cell_lib_dir/$lib
+    foreach master $::sram_masters {
+      read_liberty -corner $corner $::kit_dir/$master.lib
+    }
+  }
+}
+
+# Set layer and wire parasitics for estimates
+proc set_wire_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock -layer met3
+}
+
+# Find the SRAM instances by master, as a dict of wrapper and instance
+proc sram_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] ni $::sram_masters} continue
+    set wrapper [lindex [split [$inst getName] "./"] 0]
+    dict set found $wrapper $inst
+  }
+  return $found
+}
+
+# Micrometres from database units and back
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Placed bounding box of an instance in um
+proc inst_box {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Channels between neighbouring macros of the ring: name, direction and box in um.
+# A vertical channel runs north to south between two macros of a row.
+proc macro_channels {} {
+  set places {}
+  set srams [sram_instances]
+  foreach {wrapper place orient} $::macro_ring {
+    dict set places $place [inst_box [dict get $srams $wrapper]]
+    dict set names $place $wrapper
+  }
+  set channels {}
+  foreach {left right} {north_west north north north_east south_west south south south_east} {
+    lassign [dict get $places $left] lx0 ly0 lx1 ly1
+    lassign [dict get $places $right] rx0 ry0 rx1 ry1
+    lappend channels [list [dict get $names $left]/[dict get $names $right] vertical \
+      [list $lx1 [expr {max($ly0, $ry0)}] $rx0 [expr {min($ly1, $ry1)}]]]
+  }
+  foreach {upper lower} {north_west west west south_west north_east east east south_east} {
+    lassign [dict get $places $upper] ux0 uy0 ux1 uy1
+    lassign [dict get $places $lower] lx0 ly0 lx1 ly1
+    lappend channels [list [dict get $names $upper]/[dict get $names $lower] horizontal \
+      [list [expr {max($ux0, $lx0)}] $ly1 [expr {min($ux1, $lx1)}] $uy0]]
+  }
+  return $channels
+}
+
+# Central region, one channel width inside the ring
+proc central_region {} {
+  set srams [sram_instances]
+  foreach {wrapper place orient} $::macro_ring {
+    dict set places $place [inst_box [dict get $srams $wrapper]]
+  }
+  return [list \
+    [expr {[lindex [dict get $places west] 2] + $::channel_width}] \
+    [expr {[lindex [dict get $places south] 3] + $::channel_width}] \
+    [expr {[lindex [dict get $places east] 0] - $::channel_width}] \
+    [expr {[lindex [dict get $places north] 1] - $::channel_width}]]
+}
+
+# Read the pin order as a list of edge, channel, layer and the pins bit by bit
+proc read_pin_order {file} {
+  set ::pin_groups {}
+  proc ::pin_group {edge channel layer names} {
+    set pins {}
+    foreach name $names {
+      if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last]} {
+        set step [expr {$first > $last ? -1 : 1}]
+        for {set bit $first} {$bit != $last + $step} {incr bit $step} { lappend pins "$bus\[$bit\]" }
+      } else {
+        lappend pins $name
+      }
+    }
+    lappend ::pin_groups [list $edge $channel $layer $pins]
+  }
+  source $file
+  return $::pin_groups
+}
+
+# Scan flops by master name
+proc is_scan_flop {inst} {
+  return [regexp {^sky130_fd_sc_hd__s(e?)df} [[$inst getMaster] getName]]
+}
+
+# Name of the clock port behind a clock pin, traced back through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set hop 0} {$hop < 32 && $net ne "NULL"} {incr hop} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} break
+    set through ""
+    foreach pin {CLK A A_N} {
+      set input [[$driver getInst] findITerm $pin]
+      if {$input ne "NULL"} { set through $input; break }
+    }
+    if {$through eq ""} break
+    set net [$through getNet]
+  }
+  return ""
+}
+
+# Core width and height that the macro ring needs, from a dict of place and {width height}
+proc ring_span {sizes} {
+  set spans {}
+  foreach {index line} {0 {north_west north north_east} 0 {south_west south south_east} 1 {north_west west south_west} 1 {north_east east south_east}} {
+    set span [expr {2 * $::edge_gap + 2 * $::channel_width}]
+    foreach place $line { set span [expr {$span + [lindex [dict get $sizes $place] $index]}] }
+    dict lappend spans $index $span
+  }
+  return [list [tcl::mathfunc::max {*}[dict get $spans 0]] [tcl::mathfunc::max {*}[dict get $spans 1]]]
+}
+
+# Buffers that the flow may put on a net
+proc is_buffer {inst} {
+  return [regexp {^sky130_fd_sc_hd__(clk)?buf_\d+$} [[$inst getMaster] getName]]
+}
+
+# Port that drives a net, traced back through buffers
+proc scan_driver {net} {
+  for {set hop 0} {$hop < 64 && $net ne "NULL"} {incr hop} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} { set next [[[$iterm getInst] findITerm A] getNet] }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Scan flops whose SCD a net reaches through buffers, and the output ports it reaches
+proc scan_loads {net} {
+  set flops {}
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop $inst]} { lappend flops $inst }
+      if {[$iterm isInputSignal] && [is_buffer $inst]} { lappend pending [[$inst findITerm X] getNet] }
+    }
+  }
+  return [list $flops $ports]
+}
+
+# Print a step with the time of day, to follow a long stage
+proc step {label} {
+  puts "[clock format [clock seconds] -format %H:%M:%S] $label"
+}
+

@@ -1,0 +1,130 @@
+# Flow stages of xpic_tx
+
+flow_default_goal := $(.DEFAULT_GOAL)
+
+FLOW_BUILD ?= build/xpic_tx
+FLOW_RTL ?= rtl
+FLOW_TAPS ?=
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+flow_srams := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+flow_sram_views := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+flow_env := BUILD_DIR=$(FLOW_BUILD) RTL_DIR=$(FLOW_RTL) TAPS=$(FLOW_TAPS)
+flow_common := flow/settings.tcl flow/common.tcl
+flow_sdc := constraints/xpic_tx_common.sdc constraints/xpic_tx_func.sdc constraints/xpic_tx_shift.sdc
+flow_kit := $(flow_srams:%=$(FLOW_BUILD)/kit/%.lib) $(flow_srams:%=$(FLOW_BUILD)/kit/%.lef)
+
+# Run one OpenROAD stage: log name, script and any further variables
+flow_openroad = mkdir -p $(FLOW_BUILD)/logs && $(flow_env) $(3) $(OPENROAD) -exit -no_init -threads 8 -log $(FLOW_BUILD)/logs/$(1).log $(2)
+
+# Inputs of each stage, whose content decides whether it runs again
+flow_inputs_synth := flow/synth.tcl flow/settings.tcl $(wildcard $(FLOW_RTL)/*.sv) $(flow_kit)
+flow_inputs_floorplan := flow/floorplan.tcl $(flow_common) $(FLOW_BUILD)/synth.v $(flow_kit)
+flow_inputs_macros := flow/macros.tcl $(flow_common) $(FLOW_BUILD)/floorplan.odb
+flow_inputs_pins := flow/pins.tcl flow/pin_order.tcl $(flow_common) $(FLOW_BUILD)/macros.odb
+flow_inputs_taps := flow/taps.tcl $(flow_common) $(FLOW_BUILD)/pins.odb
+flow_inputs_pdn := flow/pdn.tcl $(flow_common) $(FLOW_BUILD)/taps.odb
+flow_inputs_scan := flow/scan.tcl $(flow_common) $(FLOW_BUILD)/pdn.odb
+flow_inputs_global := flow/place.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/scan.odb
+flow_inputs_chains := flow/stitch.tcl $(flow_common) $(FLOW_BUILD)/global.odb
+flow_inputs_placed := flow/detail.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/chains.odb
+flow_inputs_report := flow/report.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/placed.odb
+flow_inputs_cts := flow/cts.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/placed.odb
+flow_inputs_routed := flow/route.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/cts.odb
+
+.PHONY: synth floorplan place place-report cts route check-floorplan check-floorplan-bad flow-force
+.PHONY: flow-macros flow-pins flow-taps flow-pdn flow-scan flow-global flow-chains flow-detail
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/pdn.odb
+flow-macros: $(FLOW_BUILD)/macros.odb
+flow-pins: $(FLOW_BUILD)/pins.odb
+flow-taps: $(FLOW_BUILD)/taps.odb
+flow-pdn: $(FLOW_BUILD)/pdn.odb
+flow-scan: $(FLOW_BUILD)/scan.odb
+flow-global: $(FLOW_BUILD)/global.odb
+flow-chains: $(FLOW_BUILD)/chains.odb
+flow-detail: $(FLOW_BUILD)/placed.odb
+place: place-report
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/routed.odb
+place-report: $(FLOW_BUILD)/reports/placed_func.ok $(FLOW_BUILD)/reports/placed_shift.ok
+
+# Record the hash of a stage's inputs, touching the record only when it changes
+.SECONDEXPANSION:
+$(FLOW_BUILD)/%.inputs: $$(flow_inputs_$$*) flow-force
+	@mkdir -p $(@D)
+	@sha256sum $(flow_inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+flow-force:
+
+# Copy the SRAM Liberty without the 40 ps slew limit of its address and mask pins, which no cell meets
+$(FLOW_BUILD)/kit/%.lib: $(flow_sram_views)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Copy the SRAM LEF with a gate area on every input, so that antenna repair protects them
+$(FLOW_BUILD)/kit/%.lef: $(flow_sram_views)/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(flow_env) $(YOSYS) -q -l $(FLOW_BUILD)/logs/synth.log -c flow/synth.tcl
+	@grep -A1 "Chip area" $(FLOW_BUILD)/reports/synth_stat.txt
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
+	$(call flow_openroad,floorplan,flow/floorplan.tcl)
+
+$(FLOW_BUILD)/macros.odb: $(FLOW_BUILD)/macros.inputs
+	$(call flow_openroad,macros,flow/macros.tcl)
+
+$(FLOW_BUILD)/pins.odb: $(FLOW_BUILD)/pins.inputs
+	$(call flow_openroad,pins,flow/pins.tcl)
+
+$(FLOW_BUILD)/taps.odb: $(FLOW_BUILD)/taps.inputs
+	$(call flow_openroad,taps,flow/taps.tcl)
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.inputs
+	$(call flow_openroad,pdn,flow/pdn.tcl)
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.inputs
+	$(call flow_openroad,scan,flow/scan.tcl)
+
+$(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/global.inputs
+	$(call flow_openroad,global,flow/place.tcl)
+
+$(FLOW_BUILD)/chains.odb: $(FLOW_BUILD)/chains.inputs
+	$(call flow_openroad,chains,flow/stitch.tcl)
+
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/placed.inputs
+	$(call flow_openroad,placed,flow/detail.tcl)
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
+	$(call flow_openroad,cts,flow/cts.tcl)
+
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.inputs
+	$(call flow_openroad,routed,flow/route.tcl)
+
+# Report placed timing in each mode, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply
+$(FLOW_BUILD)/reports/placed_%.ok: $(FLOW_BUILD)/report.inputs
+	$(call flow_openroad,report_$*,flow/report.tcl,STAGE=placed MODE=$*)
+	@touch $@
+
+# Hold the placed design to the floorplan and scan plan
+check-floorplan: $(FLOW_BUILD)/placed.odb
+	$(call flow_openroad,check_floorplan,scripts/check_floorplan.tcl)
+
+# Show that the floorplan check fails on settings that break the plan
+check-floorplan-bad: $(FLOW_BUILD)/placed.odb
+	@echo "check_floorplan with tests/cases/floorplan_bad.tcl, expected to fail"
+	@if $(call flow_openroad,check_floorplan_bad,scripts/check_floorplan.tcl,FLOORPLAN_SETTINGS=tests/cases/floorplan_bad.tcl) > /dev/null; then \
+	  echo "FAIL check_floorplan passed settings that break the plan"; exit 1; fi
+	@grep "^FAIL" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	@grep -q "^FAIL macro u_table_h1: .*R90" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	@grep -q "^FAIL pins: .*mod_" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	@echo "PASS check_floorplan rejects the turned macro and the misplaced pins"
+
+.DEFAULT_GOAL := $(flow_default_goal)

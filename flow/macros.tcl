@@ -1,0 +1,91 @@
+# Macro ring of xpic_tx
+source [file join [file dirname [info script]] common.tcl]
+read_stage floorplan
+
+set core [[ord::get_db_block] getCoreArea]
+set x0 [um [$core xMin]]
+set y0 [um [$core yMin]]
+set x1 [um [$core xMax]]
+set y1 [um [$core yMax]]
+set srams [sram_instances]
+
+# Snap a top edge to the macro grid, rounding up, down or to the nearest
+proc snap_top {top direction} {
+  set steps [expr {($top - $::macro_top_offset) / $::macro_top_pitch}]
+  set steps [expr {$direction eq "up" ? ceil($steps) : $direction eq "down" ? floor($steps) : round($steps)}]
+  return [expr {$steps * $::macro_top_pitch + $::macro_top_offset}]
+}
+
+# Place the rows of the ring
+foreach {wrapper place orient} $macro_ring {
+  set master [[dict get $srams $wrapper] getMaster]
+  set width [um [$master getWidth]]
+  set height [um [$master getHeight]]
+  switch -glob $place {
+    *_west { set x [expr {$x0 + $edge_gap}] }
+    *_east { set x [expr {$x1 - $edge_gap - $width}] }
+    north - south { set x [expr {($x0 + $x1 - $width) / 2}] }
+    west { set x [expr {$x0 + $edge_gap}] }
+    east { set x [expr {$x1 - $edge_gap - $width}] }
+  }
+  switch -glob $place {
+    north* { set y [expr {[snap_top [expr {$y1 - $edge_gap}] up] - $height}] }
+    south* { set y [expr {[snap_top [expr {$y0 + $edge_gap + $height}] down] - $height}] }
+    default { set y {} }
+  }
+  set x [expr {$x0 + round(($x - $x0) / $site_width) * $site_width}]
+  dict set plan $wrapper [list $x $y $width $height $orient $place]
+}
+
+# Place each side table between its corner macros, keeping the wider of the two snaps
+foreach {wrapper place orient} $macro_ring {
+  if {$place ni {west east}} continue
+  lassign [dict get $plan $wrapper] x y width height
+  foreach {other_wrapper other_place other_orient} $macro_ring {
+    if {$other_place eq "north_$place"} { set ceiling [lindex [dict get $plan $other_wrapper] 1] }
+    if {$other_place eq "south_$place"} {
+      lassign [dict get $plan $other_wrapper] - floor - other_height
+      set floor [expr {$floor + $other_height}]
+    }
+  }
+  set centre_top [expr {($ceiling + $floor + $height) / 2}]
+  set best {}
+  foreach direction {down up} {
+    set top [snap_top $centre_top $direction]
+    set narrowest [expr {min($ceiling - $top, $top - $height - $floor)}]
+    if {$best eq {} || $narrowest > [lindex $best 1]} { set best [list $top $narrowest] }
+  }
+  dict set plan $wrapper [list $x [expr {[lindex $best 0] - $height}] $width $height $orient $place]
+}
+
+# Fix the macros
+dict for {wrapper entry} $plan {
+  lassign $entry x y width height orient place
+  set inst [dict get $srams $wrapper]
+  place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "%-12s %-10s %-4s %9.3f %9.3f" $wrapper $place $orient $x $y]
+}
+
+# Keep cells off the macro edges
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
+# Block the mouths of the channels softly so that the placer leaves their entries free
+set block [ord::get_db_block]
+foreach channel [macro_channels] {
+  lassign $channel name direction box
+  lassign $box cx0 cy0 cx1 cy1
+  if {$direction eq "vertical"} {
+    set mouths [list [list $cx0 $cy0 $cx1 [expr {$cy0 + $mouth_depth}]] [list $cx0 [expr {$cy1 - $mouth_depth}] $cx1 $cy1]]
+  } else {
+    set mouths [list [list $cx0 $cy0 [expr {$cx0 + $mouth_depth}] $cy1] [list [expr {$cx1 - $mouth_depth}] $cy0 $cx1 $cy1]]
+  }
+  foreach mouth $mouths {
+    lassign $mouth bx0 by0 bx1 by1
+    set blockage [odb::dbBlockage_create $block [dbu $bx0] [dbu $by0] [dbu $bx1] [dbu $by1]]
+    $blockage setSoft
+  }
+  puts [format "channel %-24s %-10s %6.1f um" $name $direction [expr {$direction eq "vertical" ? $cx1 - $cx0 : $cy1 - $cy0}]]
+}
+
+write_stage macros

@@ -1,0 +1,124 @@
+# Flow settings for xpic_tx
+
+# Design and folders
+set design xpic_tx
+set root [file normalize [file join [file dirname [info script]] ..]]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? [file normalize $::env(BUILD_DIR)] : "$root/build/$design"}]
+set report_dir $build_dir/reports
+set kit_dir $build_dir/kit
+# Cross taps from the RTL unless a run overrides them
+set taps [expr {[info exists ::env(TAPS)] ? $::env(TAPS) : ""}]
+set threads 8
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? [file normalize $::env(RTL_DIR)] : "$root/rtl"}]
+set sdc_func $root/constraints/xpic_tx_func.sdc
+set sdc_shift $root/constraints/xpic_tx_shift.sdc
+
+# Kit
+set pdk_dir $::env(PDK_ROOT)/sky130A
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $pdk_dir/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir $pdk_dir/libs.ref/sky130_sram_macros
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set site unithd
+set site_width 0.46
+set row_height 2.72
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+set dont_use {
+  *__probe_p_* *__probec_p_* *__lpflow_* *__dlygate* *__dlymetal* *__clkdlybuf*
+  *__edfxtp_* *__edfxbp_* *__sdf* *__sedf* *__sdlclkp_* *__dlclkp_*
+}
+
+# Corners: name, standard-cell Liberty, extraction corner
+set corners {
+  ss_100C_1v60 sky130_fd_sc_hd__ss_100C_1v60.lib max
+  tt_025C_1v80 sky130_fd_sc_hd__tt_025C_1v80.lib nom
+  ff_n40C_1v95 sky130_fd_sc_hd__ff_n40C_1v95.lib min
+}
+set setup_corner ss_100C_1v60
+
+# Synthesis
+set synth_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set abc_driver sky130_fd_sc_hd__buf_1
+set abc_load 5
+
+# Floorplan
+set target_utilization 0.44
+set utilization_tolerance 0.01
+set aspect_ratio 1.5
+set core_margin 12.0
+set edge_gap 20.0
+set channel_width 60.0
+set channel_width_min 40.0
+set macro_halo 4.0
+set mouth_depth 25.0
+# Put macro tops 0.8 um above a multiple of 6.9 um, where the SRAM pins routed; other offsets overflowed
+set macro_top_pitch 6.9
+set macro_top_offset 0.8
+# Outline at RTL freeze, {width height} of the core in um; empty to size it from the netlist
+set core_size {}
+
+# Macro ring: wrapper, place, orientation
+set macro_ring {
+  u_cap_ref_h north_west R0
+  u_table_h1  north      MX
+  u_cap_ref_v north_east MY
+  u_table_h0  west       R0
+  u_table_v1  east       R0
+  u_cap_fb_h  south_west MX
+  u_table_v0  south      R0
+  u_cap_fb_v  south_east R180
+}
+set allowed_orientations {R0 MX MY R180}
+
+# Pins
+set pin_order_file $root/flow/pin_order.tcl
+set pin_depth 2.0
+
+# Power grid
+set supply_nets {VDD VSS}
+set rail_width 0.48
+set strap4_width 1.6
+# Routing sets the met4 pitch, not the drop: 44 tracks is the widest pitch that still
+# crosses every row segment of a 60 um channel with a strap of each net.
+set strap4_pitch 40.48
+set strap4_offset 10.12
+set strap5_width 1.6
+set strap5_pitch 27.2
+set strap5_offset 13.6
+set ring_width 3.0
+set ring_spacing 1.7
+set ring_offset 2.0
+
+# Scan
+set scan_enable_port scan_en
+set scan_chains 8
+# Chain by clock: scan_in/scan_out bits
+set scan_chain_clocks {clk_dsp {0 1 2 3 4 5 6} clk_reg {7}}
+
+# Placement
+set place_density 0.60
+set repair_dont_use {*__probe_p_* *__probec_p_* *__lpflow_* *__sdlclkp_* *__dlclkp_* *__dlygate* *__dlymetal* *__clkdlybuf*}
+set signal_layers {met1 met2 met3 met4}
+set min_routing_layer met1
+set max_routing_layer met4
+
+# Clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size 20
+set clock_cluster_diameter 60
+set hold_cells {*__dlygate* *__clkdlybuf*}
+set hold_margin 0.05
+
+# Routing
+set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set diode_master sky130_fd_sc_hd__diode_2
+set fill_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Floorplan check
+set density_limits {central 0.55 channel 0.60 index 0.55}
+set index_flops {*u_index*}
+set index_margin 10.0

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Own checks on bad inputs
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+run=${1:-build/xpic_tx}
+work=build/own_checks/bad_inputs
+mkdir -p "$work"
+failures=0
+
+# Run a check that must fail, and look for the line that says why
+expect_failure() {
+  local name=$1
+  local pattern=$2
+  shift 2
+  echo "test_own_checks: $name, expected to fail"
+  if "$@" > "$work/$name.log" 2>&1; then
+    echo "test_own_checks: FAIL, $name passed a bad input (see $work/$name.log)"
+    failures=$((failures + 1))
+  elif ! grep -E "$pattern" "$work/$name.log"; then
+    tail -n 5 "$work/$name.log"
+    echo "test_own_checks: FAIL, $name failed without a line matching '$pattern'"
+    failures=$((failures + 1))
+  else
+    echo "test_own_checks: PASS, $name rejects its bad input"
+  fi
+}
+
+# Check a clock tree with one branch twelve delay buffers long
+expect_failure clock_long_branch "FAIL (ss_100C_1v60|tt_025C_1v80|ff_n40C_1v95): insertion .* over 3.500 ns; skew .* over 0.600 ns" \
+  env CLOCK_VERILOG=tests/cases/clock_tree_long_branch.v CLOCK_TOP=clock_tree_long_branch \
+  CLOCK_SDC=tests/cases/clock_tree_long_branch.sdc \
+  openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl
+
+# Check a placed database, whose clock has no tree yet
+expect_failure clock_no_tree "judged as an ideal clock|FAIL ss_100C_1v60: ideal clock" \
+  env CLOCK_DB="$run/placed.odb" openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl
+
+# Swap two links of chain 3 in a netlist copy, then shift through it
+echo "test_own_checks: writing $work/scan_swapped_links.v from $run/chains.odb"
+if SCAN_DB="$run/chains.odb" SCAN_NETLIST="$work/scan_swapped_links.v" \
+  openroad -exit -no_init -threads 4 -log "$work/scan_swap_links.log" tests/cases/scan_swap_links.tcl > /dev/null; then
+  grep "^swapped" "$work/scan_swap_links.log"
+  expect_failure scan_swapped_links "chain 3 FAIL, pattern came out after [0-9]+ shifts, expected [0-9]+" \
+    env NETLIST="$work/scan_swapped_links.v" scripts/run_scan_shift.sh "$run"
+else
+  echo "test_own_checks: FAIL, could not swap the links (see $work/scan_swap_links.log)"
+  failures=$((failures + 1))
+fi
+
+if [ "$failures" -ne 0 ]; then
+  echo "test_own_checks: FAIL, $failures checks did not reject their bad input"
+  exit 1
+fi
+echo "test_own_checks: PASS, every check rejects its bad input"
