@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/xpic_tx.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: help ci bench bench-taps reset-x function early signoff clean
+.PHONY: help ci bench bench-taps reset-x function early signoff clean picture
 
 help:
 	@echo "make bench         testbench runs on the RTL"
@@ -44,3 +44,8 @@ clean:
 # Everything that continuous integration runs
 ci:
 	bash scripts/ci.sh
+
+# Layout picture of the placed design, committed under runs/
+picture: $(FLOW_BUILD)/placed.odb
+	DEF_DB=$(FLOW_BUILD)/placed.odb DEF_OUT=$(FLOW_BUILD)/placed.def openroad -exit -no_init -threads 2 scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_BUILD)/placed.def -rd png=runs/xpic_tx_placed.png -rd size=720

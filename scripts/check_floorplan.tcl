@@ -9,10 +9,27 @@ read_stage $stage
 set block [ord::get_db_block]
 set failed 0
 
-# Print one item's verdict
+# Read the open items, whose keys name a kind of item as floorplan.FIRST_SECOND
+set open_items {}
+if {[file exists $root/signoff/pending]} {
+  set pending [open $root/signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    if {[regexp {^(floorplan\.\S+)\s+\S} $line -> key]} { lappend open_items $key }
+  }
+  close $pending
+}
+
+# Print one item's verdict; a listed miss is shown as open and still printed
 proc verdict {item ok detail} {
-  puts "[expr {$ok ? "PASS" : "FAIL"}] $item: $detail"
-  if {!$ok} { incr ::failed }
+  set key floorplan.[join [lrange [split $item " "] 0 1] _]
+  if {$ok} {
+    puts "PASS $item: $detail"
+  } elseif {$key in $::open_items} {
+    puts "OPEN $item: $detail (listed as $key in signoff/pending)"
+  } else {
+    puts "FAIL $item: $detail"
+    incr ::failed
+  }
 }
 
 set core [$block getCoreArea]

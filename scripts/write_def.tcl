@@ -1,0 +1,3 @@
+# DEF of a stage's database
+read_db $::env(DEF_DB)
+write_def $::env(DEF_OUT)
