@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/xpic_tx.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: help ci bench bench-taps reset-x function early signoff clean picture
+.PHONY: help ci bench bench-taps reset-x function early signoff clean picture sources
 
 help:
 	@echo "make bench         testbench runs on the RTL"
@@ -49,3 +49,7 @@ ci:
 picture: $(FLOW_BUILD)/placed.odb
 	DEF_DB=$(FLOW_BUILD)/placed.odb DEF_OUT=$(FLOW_BUILD)/placed.def openroad -exit -no_init -threads 2 scripts/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_BUILD)/placed.def -rd png=runs/xpic_tx_placed.png -rd size=720
+
+# Feed points of the met5 straps for the drop analysis, committed under signoff/
+sources: $(FLOW_BUILD)/pdn.odb
+	SOURCES_DB=$(FLOW_BUILD)/pdn.odb SOURCES_OUT=signoff/xpic_tx.sources.toml openroad -exit -no_init -threads 1 scripts/power_sources.tcl

@@ -166,6 +166,66 @@ The crossings are bounded at 10 ns by ``set_max_delay -ignore_clock_latency``, w
 hold checks removed, so the two-flop synchronizers see a bounded skew between the request
 level and the held fields they qualify.
 
+Size and outline
+----------------
+
+Trial synthesis at one tap gives 75,483 cells and 453,000 um² (run 01 and run 03 in
+``runs/``). That is about twice the 40,000 cells that the requirements estimate, at the
+area they assumed: the delay-oriented mapping builds the multipliers from small two-input
+gates, so a cell averages 6 um² rather than 11 um². The planned size is therefore 75,000
+cells at one tap. Two and three taps give 85,180 and 89,143 cells, further from the
+estimate, so ``TAPS`` is 1.
+
+Starting utilization is the standard-cell area after scan replacement (every flop counted
+at its scan twin's area), without taps, over the core area that the macros leave free::
+
+   core = macro area + cell area / 0.44
+        = 1,901,004 + 485,093 / 0.44 = 3,003,488 um²
+   width = sqrt(1.5 x core) = 2122.6 um, height = 1415.0 um
+
+The macro ring needs 2006.0 um across (two captures, a table, two 60 um channels and two
+20 um edge gaps) and 1390.6 um down, so the outline comes from utilization and the ring
+fits with 116 um and 26 um to spare. After snapping to the site and row grid the core is
+2122.90 x 1417.12 um inside a 12 um margin for the supply ring.
+
+Floorplan
+---------
+
+The eight macros form a ring with their working ports facing the logic. The captures
+stand in the corners, the reference captures on the north and the feedback captures on the
+south beside the observation port. The captures are mirrored (R0, MY, MX, R180 from the
+north-west clockwise) so that both of their ports face the channels. ``table_h1`` stands at
+the north middle turned MX and ``table_v0`` at the south middle in R0, both with their read
+ports towards the centre. ``table_h0`` and ``table_v1`` stand at the middle of the west and
+east edges in R0. No macro is rotated by 90 degrees, so every macro keeps its met4 ring
+sides upright under the horizontal met5 straps.
+
+Every macro top is placed 0.8 um above a multiple of 6.9 um, where the SRAM pins meet the
+routing tracks cleanly. Rows within 4 um of a macro are cut, and soft placement blockages
+cover the first 20 to 30 um of each channel mouth. The real-time datapath fills the central
+region, and the engine and capture control spread into the channels beside the memories
+they use. The pins enter through the channel mouths of their edge: the modulator on the
+west, the DAC interface on the east, the observation receiver on the south, and the
+register port, clocks, resets and test ports on the north.
+
+Power grid
+----------
+
+The grid has met1 rails under every row, vertical met4 straps 1.6 um wide every 40.48 um,
+horizontal met5 straps 1.6 um wide every 27.2 um for each supply, and a met4 and met5 ring
+in the die margin. The met5 straps run over the macros and join their met4 ring sides
+through via4. The drop analysis feeds each met5 strap only at its west and east ends, as
+the chip grid does.
+
+A strap of width w and length W, fed at both ends and loaded evenly with current I, drops
+``I R W / (8 w)`` at its middle, where R is the sheet resistance. With 100 mW of logic and
+macros (56 mA at 1.8 V) shared by 52 straps of each supply, 0.0285 ohm per square on met5
+and W = 2147 um, the met5 drop is about 5 mV, 0.3% of the supply. The met4 segments
+between two met5 straps and the met1 rails add under 0.1 mV each. The drop budget therefore
+does not set the met4 pitch. Routing does: 40.48 um (44 tracks) is the widest pitch at which
+every row segment of a 60 um channel still meets a strap of each supply, and it leaves about
+86% of met4 to signals.
+
 Test
 ----
 

@@ -1,4 +1,4 @@
-include = "signoff/xpic_tx.limits.toml"
+include = ["signoff/xpic_tx.limits.toml", "signoff/xpic_tx.sources.toml"]
 design = "design.json"
 patience = 4
 
