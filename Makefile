@@ -53,3 +53,7 @@ picture: $(FLOW_BUILD)/placed.odb
 # Feed points of the met5 straps for the drop analysis, committed under signoff/
 sources: $(FLOW_BUILD)/pdn.odb
 	SOURCES_DB=$(FLOW_BUILD)/pdn.odb SOURCES_OUT=signoff/xpic_tx.sources.toml openroad -exit -no_init -threads 1 scripts/power_sources.tcl
+
+# Every stage to GDS, then the whole sign-off and the own checks
+signoff: finish
+	bash scripts/signoff.sh signoff/xpic_tx.toml $(FLOW_BUILD)

@@ -30,10 +30,11 @@ flow_inputs_global := flow/place.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/sc
 flow_inputs_chains := flow/stitch.tcl $(flow_common) $(FLOW_BUILD)/global.odb
 flow_inputs_placed := flow/detail.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/chains.odb
 flow_inputs_report := flow/report.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/placed.odb
-flow_inputs_cts := flow/cts.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/placed.odb
-flow_inputs_routed := flow/route.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/cts.odb
+flow_inputs_cts := flow/cts.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/placed.odb
+flow_inputs_routed := flow/route.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/cts.odb
+flow_inputs_final := flow/finish.tcl flow/stream.py $(flow_common) $(FLOW_BUILD)/kit/xpic_tx.lyt $(FLOW_BUILD)/routed.odb
 
-.PHONY: synth floorplan place place-report cts route check-floorplan check-floorplan-bad flow-force
+.PHONY: synth floorplan place place-report cts route finish check-floorplan check-floorplan-bad flow-force
 .PHONY: flow-macros flow-pins flow-taps flow-pdn flow-scan flow-global flow-chains flow-detail
 
 synth: $(FLOW_BUILD)/synth.v
@@ -49,6 +50,7 @@ flow-detail: $(FLOW_BUILD)/placed.odb
 place: place-report
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/routed.odb
+finish: $(FLOW_BUILD)/xpic_tx.gds
 place-report: $(FLOW_BUILD)/reports/placed_func.ok $(FLOW_BUILD)/reports/placed_shift.ok
 
 # Record the hash of a stage's inputs, touching the record only when it changes
@@ -69,6 +71,17 @@ $(FLOW_BUILD)/kit/%.lib: $(flow_sram_views)/lib/%_TT_1p8V_25C.lib
 $(FLOW_BUILD)/kit/%.lef: $(flow_sram_views)/lef/%.lef
 	@mkdir -p $(@D)
 	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# Copy the KLayout technology with every LEF by absolute path and the metal fill on the kit's fill layers
+flow_klayout_lefs := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(abspath $(flow_srams:%=$(FLOW_BUILD)/kit/%.lef))
+flow_fill_layers := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
+$(FLOW_BUILD)/kit/xpic_tx.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(flow_kit)
+	@mkdir -p $(@D)
+	sed -e 's|<base-path>.*</base-path>|<base-path>$(FLOW_HOME)/platforms/sky130hd</base-path>|' \
+	    -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(flow_klayout_lefs),<lef-files>$(lef)</lef-files>)|' \
+	    -e "s|'via.pin : 68/58')|'via.pin : 68/58';$(flow_fill_layers))|" $< > $@
+	@grep -q "met5.FILL" $@
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -107,6 +120,9 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.inputs
 	$(call flow_openroad,routed,flow/route.tcl)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/xpic_tx.gds &: $(FLOW_BUILD)/final.inputs
+	$(call flow_openroad,final,flow/finish.tcl)
 
 # Report placed timing in each mode, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply
 $(FLOW_BUILD)/reports/placed_%.ok: $(FLOW_BUILD)/report.inputs

@@ -108,8 +108,9 @@ set max_routing_layer met4
 # Clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size 20
+set clock_cluster_size 24
 set clock_cluster_diameter 60
+set hold_corners {ss_100C_1v60 ff_n40C_1v95}
 set hold_cells {*__dlygate* *__clkdlybuf*}
 set hold_margin 0.05
 

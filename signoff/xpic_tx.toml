@@ -29,3 +29,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by location during layout"
+
+# Memory pins
+[[timing.macro_pin]]
+name = ["u_table_*.u_sram/addr0*", "u_table_*.u_sram/addr1*", "u_table_*.u_sram/wmask0*", "u_cap_*.u_sram/addr0*", "u_cap_*.u_sram/addr1*", "u_cap_*.u_sram/wmask0*"]
+reason = "the SRAM Liberty limits these inputs to 40 ps, which no kit cell reaches at ss_100C_1v60 (a buf_16 gives about 46 ps into one pin); a register drives each group from beside the macro, and the constraints hold them to 1.5 ns"

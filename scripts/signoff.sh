@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Whole sign-off of one revision
+#
+# Run as: scripts/signoff.sh [CONFIG] [BUILD], from a build that has reached final.odb.
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=${1:-signoff/xpic_tx.toml}
+run=${2:-build/xpic_tx}
+name=$(basename "$config" .toml)
+out=build/signoff/$name
+log_dir=$run/signoff
+mkdir -p "$log_dir"
+failed=0
+open_items=0
+
+# Judge one own check: a failure listed in signoff/pending under its key is open
+own_check() {
+  local key=$1
+  shift
+  echo "signoff: $key started"
+  if "$@" > "$log_dir/$key.log" 2>&1; then
+    echo "signoff: $key PASS"
+  elif grep -q "^$key\b" signoff/pending 2>/dev/null; then
+    echo "signoff: $key OPEN, listed in signoff/pending"
+    tail -5 "$log_dir/$key.log" | sed 's/^/    /'
+    open_items=$((open_items + 1))
+  else
+    echo "signoff: $key FAIL"
+    tail -15 "$log_dir/$key.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+}
+
+# Run the sign-off command on every check
+echo "signoff: signoff run $config"
+signoff run "$config" --out "$out" -j "${SIGNOFF_CORES:-8}" | tee "$log_dir/signoff_run.log"
+verdict=$(tail -n 1 "$log_dir/signoff_run.log")
+case "$verdict" in
+  "SIGNOFF PASS"*) ;;
+  "SIGNOFF OPEN"*) open_items=$((open_items + 1)) ;;
+  *) failed=$((failed + 1)) ;;
+esac
+
+# Measure the clock tree with the extracted parasitics of each corner
+spef=$out/parasitics
+own_check clock_tree env CLOCK_DB="$run/final.odb" \
+  CLOCK_SPEF_ss_100C_1v60="$spef/ss_100C_1v60.spef" \
+  CLOCK_SPEF_tt_025C_1v80="$spef/tt_025C_1v80.spef" \
+  CLOCK_SPEF_ff_n40C_1v95="$spef/ff_n40C_1v95.spef" \
+  openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl
+
+# Hold the placement to the plan, utilization included
+own_check floorplan env BUILD_DIR="$run" STAGE=placed openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+# Shift through every chain of the final netlist
+own_check scan_shift bash scripts/run_scan_shift.sh "$run" final
+
+# Check that no control output is unknown after reset
+own_check reset_x bash scripts/run_reset_x.sh
+
+echo "signoff: $name with $failed failed and $open_items open"
+[ "$failed" -eq 0 ]
