@@ -208,6 +208,20 @@ they use. The pins enter through the channel mouths of their edge: the modulator
 west, the DAC interface on the east, the observation receiver on the south, and the
 register port, clocks, resets and test ports on the north.
 
+Clock tree
+----------
+
+``clk_dsp`` enters at the north edge and must reach about 5,000 flops and the sixteen SRAM
+clock pins with at most 3.5 ns of insertion delay and 0.6 ns of skew at every corner. The
+stock tree builder puts the macros on a branch of their own, which arrived 1.9 ns after the
+flops at the slow corner. The flow therefore builds the upper levels itself: it splits the
+flops and the macro clock pins together into groups by location, drives each group from a
+``clkbuf_16`` at its centroid, clear of the macros, and leaves only the leaf nets to the
+tree builder. Each macro clock pin then sits on the same level as the flops around it.
+After the tree is built the constraints are read again, so that the port budgets count
+from the mean arrival of the built tree, and setup and hold are repaired at both corners
+and in both modes. ``clk_reg`` reaches only the register front end next to the north edge.
+
 Power grid
 ----------
 

@@ -44,3 +44,21 @@ not reach.
      - -
      - 485,093 after scan replacement
      - r03_placement
+   * - 04
+     - clock tree trials on the run 03 placement, no repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r04_clock_tree
+   * - 05
+     - global routing trials on run 03 and trial placements
+     - -
+     - -
+     - -
+     - 77,917 to 13,563
+     - -
+     - -
+     - r05_global_route

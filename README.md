@@ -9,24 +9,31 @@ and OpenROAD Tcl flow.
 
 ![Placed xpic_tx: the macro ring, the datapath in the centre and the engine in the channels](runs/xpic_tx_placed.png)
 
-**Status: not signed off.** The design is placed at its outline. Clock tree, routing and
-the whole sign-off run are open; every open item is listed in `signoff/pending`.
+**Status: not signed off.** The RTL, the testbench and the flow through detailed placement
+are complete, and the placed design meets timing within 5% of the period at the slow
+corner. The clock tree misses its insertion limit at the slow corner, global routing still
+overflows, and so there is no GDS and no whole sign-off run yet (runs 04 and 05). The RTL
+is not frozen. Open items of the placed design are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_dsp period at ss_100C_1v60 | 12.5 ns | placed: worst setup slack -0.329 ns, total -4.8 ns | run 03 |
-| hold at ss and ff | 0 ns or better | placed, ideal clocks: +0.579 ns | run 03 |
+| hold at ss and ff | 0 ns or better | placed, ideal clocks, at ss only: +0.579 ns | run 03 |
 | latency, modulator to DAC | at most 12 cycles | 10 cycles | testbench, workload |
 | throughput | one sample per polarization per cycle | 1,000 samples per 1,000 cycles | testbench, workload |
 | adaptation pass | 512 x (TAPS + 1) cycles plus at most 16 | 1,039 at one tap (tail 15) | testbench, workload |
-| cells | about 40,000 planned | 75,486 at one tap, 454,000 um² | run 03 |
+| cells | about 40,000 estimated | 75,483 at one tap, 453,000 um² (the plan's area) | run 03 |
 | starting utilization | 44% | 43.8% | run 03 |
-| outline | 3:2 | 2123.4 x 1417.1 um core | run 03 |
-| clk_dsp insertion and skew | at most 3.5 ns, within 0.6 ns | not built yet | |
-| static IR drop | within 3% per rail | not analysed yet | |
+| outline | 3:2 | core 2122.90 x 1417.12 um, not yet frozen | run 03 |
+| clk_dsp insertion at ss_100C_1v60 | at most 3.5 ns | 3.926 ns, estimate without repair | run 04 |
+| clk_dsp skew at every corner | within 0.6 ns | 0.589 ns at ss, 0.325 at tt, 0.229 at ff | run 04 |
+| global routing on met1 to met4 | no overflow | 13,563 on a trial placement | run 05 |
+| static IR drop | within 3% per rail | not analysed yet; about 0.3% estimated in the plan | |
 | DRC and LVS | clean | not routed yet | |
+| testbench, coverage, mutants | sign-off bars | pass: lines 100%, branches 99.7%, mutants 30 of 30 and 19 of 20 caught | `make function` |
+| scan chains | eight, seven on clk_dsp | 7 x 705 or 706 flops and 131 on clk_reg, shift simulated | run 03 |
 
 ## Using the repository
 
@@ -46,7 +53,8 @@ The test command is `bash .ci/run`, which runs `make ci`. You need:
 | `make place` | synthesis through detailed placement, with the placed timing reports |
 | `make check-floorplan` | the placed design against the floorplan and scan plan |
 | `make early` | sign-off's constraint checks on the placed database |
-| `make ci` | all of the above, as continuous integration runs it |
+| `make ci` | all of the above, as continuous integration runs it (about 16 minutes) |
+| `make signoff` | every stage to GDS, the sign-off command and the own checks (routing does not converge yet) |
 
 Builds go to `build/`, which is never committed. Each flow stage saves its database and
 runs again only when the content of its inputs changes.
