@@ -29,7 +29,7 @@ is not frozen. Open items of the placed design are listed in `signoff/pending`.
 | outline | 3:2 | core 2122.90 x 1417.12 um, not yet frozen | run 03 |
 | clk_dsp insertion at ss_100C_1v60 | at most 3.5 ns | 3.926 ns, estimate without repair | run 04 |
 | clk_dsp skew at every corner | within 0.6 ns | 0.589 ns at ss, 0.325 at tt, 0.229 at ff | run 04 |
-| global routing on met1 to met4 | no overflow | 13,563 on a trial placement | run 05 |
+| global routing on met1 to met4 | no overflow | 61,842 on run 03, 13,563 with the side channels blocked | run 05 |
 | static IR drop | within 3% per rail | not analysed yet; about 0.3% estimated in the plan | |
 | DRC and LVS | clean | not routed yet | |
 | testbench, coverage, mutants | sign-off bars | pass: lines 100%, branches 99.7%, mutants 30 of 30 and 19 of 20 caught | `make function` |
