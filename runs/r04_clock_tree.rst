@@ -53,3 +53,7 @@ or seven stages from the north pin to the farthest leaves. The next trial reduce
 depth: a met4 trunk from the pin to the centre of the core, fewer and larger leaf clusters,
 and the first split at the centre rather than at the pin. Timing repair after the tree has
 not been run, so setup and hold with propagated clocks are not known yet.
+
+The trials ran from scratch copies of the script. ``flow/cts.tcl`` as committed is the
+version of the series at the time of the last trial above and has not been run through
+``make cts`` on its own, so the figures of the table are not yet a flow result.
