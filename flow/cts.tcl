@@ -22,10 +22,12 @@ proc partition {points count {size 0} {span 0}} {
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
   set first [expr {$count / 2}]
   set cut [expr {round([llength $sorted] * $first / double($count))}]
-  return [concat [partition [lrange $sorted 0 $cut-1] $first $size $span] [partition [lrange $sorted $cut end] [expr {$count - $first}] $size $span]]
+  set low [partition [lrange $sorted 0 $cut-1] $first $size $span]
+  set high [partition [lrange $sorted $cut end] [expr {$count - $first}] $size $span]
+  return [concat $low $high]
 }
 
-# Pins with their location in um
+# Locate pins in um
 proc located_pins {iterms} {
   set points {}
   foreach iterm $iterms {
@@ -37,13 +39,8 @@ proc located_pins {iterms} {
 
 # Move a point out of the SRAMs and their halo, to the nearest side
 proc clear_of_macros {x y} {
-  set margin 10.0
-  dict for {wrapper inst} [sram_instances] {
-    lassign [inst_box $inst] x0 y0 x1 y1
-    set x0 [expr {$x0 - $margin}]
-    set y0 [expr {$y0 - $margin}]
-    set x1 [expr {$x1 + $margin}]
-    set y1 [expr {$y1 + $margin}]
+  foreach box $::macro_keepouts {
+    lassign $box x0 y0 x1 y1
     if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
     set moves [lsort -real -index 2 [list [list $x0 $y [expr {$x - $x0}]] [list $x1 $y [expr {$x1 - $x}]] \
       [list $x $y0 [expr {$y - $y0}]] [list $x $y1 [expr {$y1 - $y}]]]]
@@ -98,34 +95,40 @@ proc build_levels {points fanouts prefix {place {}}} {
   return $inputs
 }
 
-# Rising clock arrival at a pin in ns, at the slowest corner
+# Read the rising clock arrival at a pin in ns, at the slowest corner
 proc clock_arrival {pin} {
   sta::find_timing_cmd 0
   set vertex [lindex [[get_pins $pin] vertices] 0]
   return [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] / 1e-9}]
 }
 
-# Clock cells that a clock input drives through the buffer or gate it belongs to
+# List the clock cells that a clock input drives through the buffer or gate it belongs to
 proc clock_children {iterm} {
   set inst [$iterm getInst]
   set output [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
   set children {}
   foreach load [[$output getNet] getITerms] {
-    if {[$load isInputSignal] && [[$load getMTerm] getName] in {A CLK} && [string match sky130_fd_sc_hd__*clk* [[[$load getInst] getMaster] getName]]} {
+    set master [[$load getInst] getMaster]
+    if {[$load isInputSignal] && [[$load getMTerm] getName] in {A CLK} && [string match sky130_fd_sc_hd__*clk* [$master getName]]} {
       lappend children $load
     }
   }
   return [list $output $children]
 }
 
-# Latest arrival at the sinks below a clock input
-proc latest_leaf {iterm} {
+# Find the latest arrival at the sinks below a clock input, kept until the next estimate
+proc latest_sink {iterm} {
+  if {[dict exists $::clock_latest $iterm]} { return [dict get $::clock_latest $iterm] }
   lassign [clock_children $iterm] output children
-  if {[llength $children]} { return [tcl::mathfunc::max {*}[lmap child $children { latest_leaf $child }]] }
   set latest 0.0
-  foreach sink [[$output getNet] getITerms] {
-    if {[$sink isInputSignal]} { set latest [expr {max($latest, [clock_arrival [[$sink getInst] getName]/[[$sink getMTerm] getName]])}] }
+  foreach child $children { set latest [expr {max($latest, [latest_sink $child])}] }
+  if {![llength $children]} {
+    foreach sink [[$output getNet] getITerms] {
+      if {![$sink isInputSignal]} continue
+      set latest [expr {max($latest, [clock_arrival [[$sink getInst] getName]/[[$sink getMTerm] getName]])}]
+    }
   }
+  dict set ::clock_latest $iterm $latest
   return $latest
 }
 
@@ -156,9 +159,9 @@ proc remove_pad {pad iterm} {
   $iterm connect $parent
 }
 
-# Highest inputs below which every leaf ends early by more than the threshold
+# Find the highest inputs below which every sink ends early by more than the pad limit
 proc early_inputs {iterm target} {
-  if {![dict exists $::clock_closed $iterm] && $target - [latest_leaf $iterm] > $::clock_pad_threshold} { return [list $iterm] }
+  if {![dict exists $::clock_closed $iterm] && $target - [latest_sink $iterm] > $::clock_pad_early} { return [list $iterm] }
   set early {}
   foreach child [lindex [clock_children $iterm] 1] { lappend early {*}[early_inputs $child $target] }
   return $early
@@ -169,8 +172,14 @@ step "clk_reg tree"
 clock_tree_synthesis -clk_nets clk_reg -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load -repair_clock_nets
 
-# Collect the clk_dsp sinks and its clock gates
+# Build clk_dsp level by level rather than with the tree builder, which put the SRAM clock pins on a branch
+# of their own about 1.9 ns behind the flops. Collect its sinks and gates, and the SRAM outlines kept 10 um clear.
 step "clk_dsp tree"
+set macro_keepouts {}
+dict for {wrapper inst} [sram_instances] {
+  lassign [inst_box $inst] x0 y0 x1 y1
+  lappend macro_keepouts [list [expr {$x0 - 10.0}] [expr {$y0 - 10.0}] [expr {$x1 + 10.0}] [expr {$y1 + 10.0}]]
+}
 set port_net [[$block findBTerm clk_dsp] getNet]
 set gates {}
 set sinks {}
@@ -184,7 +193,7 @@ foreach iterm [$port_net getITerms] {
 }
 puts "clk_dsp: [llength $sinks] flop and SRAM clock pins, [llength $gates] clock gates"
 
-# Fanout at each level above the leaves, from the top, for the free branch and for the branch behind each gate by its unit
+# Fanout at each level above the leaves, from the top: the free branch, then each gated branch by its unit
 set clock_fanouts {
   free      {4 4}
   u_lms     {1 4 6}
@@ -202,7 +211,8 @@ foreach point [build_tree [located_pins $sinks] [dict get $clock_fanouts free] c
   lappend branch_inputs [lindex $point 0]
 }
 
-# Build a branch behind each clock gate, with its top buffer beside the gate, and feed the gate from a trunk buffer of its own at the pin
+# Build a branch behind each clock gate. The gate drives only one buffer beside it, because its output is weak,
+# and a trunk buffer of its own at the pin gives it a sharp edge.
 foreach gate $gates {
   set unit [lindex [split [$gate getName] .] 0]
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -221,6 +231,7 @@ foreach gate $gates {
 global_connect
 
 # Legalize the tree before it is measured
+step "legalize"
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 
@@ -228,13 +239,15 @@ detailed_placement
 set_propagated_clock [all_clocks]
 unset_timing_derate
 estimate_parasitics -placement
-set target [tcl::mathfunc::max {*}[lmap input $branch_inputs { latest_leaf $input }]]
+set clock_latest {}
+set target [tcl::mathfunc::max {*}[lmap input $branch_inputs { latest_sink $input }]]
 puts [format "clk_dsp: latest sink at %.3f ns" $target]
 
 # Pad each subtree that ends early, a pass at a time. The estimates lapse on every net that an edit touches,
-# so each pass pads first and measures after, and a pad that takes a leaf past the target comes out again.
+# so each pass pads first and measures after, and a pad that takes a sink past the target comes out again.
 set clock_pad_buffer sky130_fd_sc_hd__clkbuf_4
-set clock_pad_threshold 0.06
+set clock_pad_early 0.15
+set clock_pad_late 0.05
 set clock_pads 0
 set clock_closed {}
 for {set pass 1} {$pass <= 12} {incr pass} {
@@ -244,18 +257,55 @@ for {set pass 1} {$pass <= 12} {incr pass} {
   set pads [lmap iterm $early { pad_input $iterm }]
   detailed_placement
   estimate_parasitics -placement
+  set clock_latest {}
   set late {}
   foreach pad $pads iterm $early {
-    if {[latest_leaf $iterm] > $target + $clock_pad_threshold} { lappend late $pad $iterm }
+    if {[latest_sink $iterm] > $target + $clock_pad_late} { lappend late $pad $iterm }
   }
   foreach {pad iterm} $late {
     remove_pad $pad $iterm
     dict set clock_closed $iterm 1
   }
   step "balance pass $pass: [expr {[llength $pads] - [llength $late] / 2}] pads kept, [expr {[llength $late] / 2}] taken out"
-  if {[llength $late]} { estimate_parasitics -placement }
+  if {[llength $late]} {
+    estimate_parasitics -placement
+    set clock_latest {}
+  }
 }
+
+# Legalize the pads
 detailed_placement
+
+# Budget the ports from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_func
 estimate_parasitics -placement
-report_clock_latency
-write_db $build_dir/tree.odb
+
+# Repair setup with 50 ps in hand for the legalization after it, then hold at both corners with delay cells allowed
+step "repair setup"
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+step "repair hold"
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+
+# Repair hold in shift mode too, whose 50 ns clocks and scan enable open the chain paths. Its constraints
+# are read over the functional ones, whose reset exceptions stay, so the reset ports get no shift hold repair here.
+step "repair shift hold"
+read_sdc $sdc_shift
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize, then report the slack in shift mode and, with its constraints back, in functional mode
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+puts [format "cts shift: worst hold slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+read_sdc $sdc_func
+report_tns > $report_dir/cts_timing.txt
+report_worst_slack -max >> $report_dir/cts_timing.txt
+report_worst_slack -min >> $report_dir/cts_timing.txt
+puts [format "cts func: worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+write_stage cts

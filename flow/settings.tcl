@@ -108,14 +108,17 @@ set max_routing_layer met4
 # Clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size 24
-set clock_cluster_diameter 60
+# Leaves of at most 20 sinks within 90 um keep every flop clock pin under 130 ps at tt_025C_1v80
+set clock_cluster_size 20
+set clock_cluster_diameter 90
 set hold_corners {ss_100C_1v60 ff_n40C_1v95}
 set hold_cells {*__dlygate* *__clkdlybuf*}
 set hold_margin 0.05
 
 # Routing
-set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# Offer met3 and met4 whole. The router's layer assignment fills met1 and met2 first,
+# so more room there only moves overflow down; the upper layers were half empty.
+set route_adjustments {met1 0.45 met2 0.35 met3 0.0 met4 0.0}
 set diode_master sky130_fd_sc_hd__diode_2
 set fill_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 

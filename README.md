@@ -11,8 +11,8 @@ and OpenROAD Tcl flow.
 
 **Status: not signed off.** The RTL, the testbench and the flow through detailed placement
 are complete, and the placed design meets timing within 5% of the period at the slow
-corner. The clock tree misses its insertion limit at the slow corner, global routing still
-overflows, and so there is no GDS and no whole sign-off run yet (runs 04 and 05). The RTL
+corner. The clock tree meets its insertion and skew limits by placement estimate, but
+global routing still overflows, and so there is no GDS and no whole sign-off run yet (runs 04 and 05). The RTL
 is not frozen. Open items of the placed design are listed in `signoff/pending`.
 
 ## Targets and results
@@ -27,8 +27,9 @@ is not frozen. Open items of the placed design are listed in `signoff/pending`.
 | cells | about 40,000 estimated | 75,483 at one tap, 453,000 um² (the plan's area) | run 03 |
 | starting utilization | 44% | 43.8% | run 03 |
 | outline | 3:2 | core 2122.90 x 1417.12 um, not yet frozen | run 03 |
-| clk_dsp insertion at ss_100C_1v60 | at most 3.5 ns | 3.926 ns, estimate without repair | run 04 |
-| clk_dsp skew at every corner | within 0.6 ns | 0.589 ns at ss, 0.325 at tt, 0.229 at ff | run 04 |
+| clk_dsp insertion at ss_100C_1v60 | at most 3.5 ns | 3.056 to 3.309 ns, placement estimate | run 04 |
+| clk_dsp skew at every corner | within 0.6 ns | 0.253 ns at ss, 0.174 at tt, 0.130 at ff | run 04 |
+| timing after the clock tree | no negative slack | setup +0.030 ns at ss, hold +0.047 ns at ff, both modes | run 04 |
 | global routing on met1 to met4 | no overflow | 61,842 on run 03, 13,563 with the side channels blocked | run 05 |
 | static IR drop | within 3% per rail | not analysed yet; about 0.3% estimated in the plan | |
 | DRC and LVS | clean | not routed yet | |
