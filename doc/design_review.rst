@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and worked
 concrete cases through it. A second reading of the plan and the requirements added four
-cases about resets and captures. Each row gives the failing case, its severity, the fix
+cases about resets and captures. The size and floorplan that the first routing trials
+changed were read again in the same way, against the requirements and the changed plan
+only (the L rows). Each row gives the failing case, its severity, the fix
 now in the plan and the interface specification, and the testbench run (``+test=NAME``)
 or flow run that covers it.
 
@@ -162,3 +164,83 @@ Second reading
      - The trigger saves ``FB_DELAY``, and a change of ``dpd_enable`` during the capture
        marks it stale.
      - ``capture``: both changes during a capture
+
+Floorplan after the routing trials
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - At 75,483 cells from the delay-only mapping, global routing overflowed 61,842
+       gcells. Each side channel held 2,200 to 2,800 cells whose 418 to 574 nets had to
+       leave through about 190 tracks at its open end.
+     - serious
+     - Mapping to an 8 ns target with area recovery (44,111 cells). Side channels and
+       edge gaps are kept for routing, and ``table_h1`` and ``table_v0`` turn their
+       read-write data pins to the centre.
+     - runs 05 and 06: global routing overflow after placement
+   * - L2
+     - The lower west side channel must carry 83 nets of ``table_h0``, 51 of
+       ``cap_fb_h`` and the modulator pins, against 132 to 171 horizontal tracks.
+     - serious
+     - The modulator and DAC pins are split over both side channels of their edge.
+     - run 07: global routing overflow in the side channels
+   * - L3
+     - The plan said both ports of each capture face a channel. The 32 read data pins of
+       every capture face the north or south edge gap.
+     - moderate
+     - The plan is corrected. The read data leave the macro after the falling edge and
+       have about 4.5 ns to spare at placement, which covers the way round.
+     - setup slack of the ``dout1`` paths in the sign-off run
+   * - L4
+     - Snapping macro tops to 0.8 um above a multiple of 6.9 um shifts the pins against
+       the 0.68 um met3 tracks by up to 0.33 um, and costs a side channel up to 6.9 um.
+     - moderate
+     - None. The SRAM pins were reached by the router at this offset and overflowed at
+       others, and the side channels stay 55 um or more.
+     - routing check of the sign-off run (pin access, opens)
+   * - L5
+     - The plan gave one channel width, but the vertical channels take the spare width of
+       the rows and are 96.6 um wide. With 55 um channels the density budgets could not
+       hold the cells.
+     - moderate
+     - The plan states both widths.
+     - floorplan check: channel widths and density by region
+   * - L6
+     - The plan cited a run that ``runs/`` did not record, and its density figure could be
+       read as run 05's.
+     - moderate
+     - Run 06 is recorded with its own figures.
+     - ``runs/r06_netlist_and_floorplan``
+   * - L7
+     - 34 pins of each middle table face the core edge, not 32 (``clk1`` and one address
+       bit besides the read data).
+     - minor
+     - The plan is corrected.
+     - none needed
+   * - L8
+     - Soft blockages keep global placement out, but repair and the clock tree can still
+       put buffers under them.
+     - minor
+     - None. The floorplan check reports the density of each side channel.
+     - floorplan check: density by region
+   * - L9
+     - The room left for the ECO near the ``xpic_index`` instances could not be checked
+       from the plan.
+     - minor
+     - The plan gives the ECO's area, and the floorplan check prints the free row area
+       round each instance.
+     - floorplan check: density near each index instance
+   * - L10
+     - The reason for one tap rested on figures of the abandoned mapping, and "without
+       taps" could be read as filter taps.
+     - minor
+     - The plan names the mapping that the figures come from and says tap cells.
+     - none needed

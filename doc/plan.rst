@@ -120,8 +120,8 @@ could give way to the macro's own address latch if a third were needed.
 Memories
 --------
 
-Each macro stands behind a wrapper whose pin registers drive the macro pins directly, so
-every pin group has a register beside it. The table read data arrives 0.35 to 0.5 ns after
+Each macro stands behind a wrapper whose pin registers drive the macro pins directly, with
+no logic between a register and its pin. The table read data arrives 0.35 to 0.5 ns after
 the falling edge, which leaves about 5 ns of the second half period for the wire from
 ``dout1`` to the data register. Both wrappers forward a write to the read data register
 when the read port reads the written address in the same cycle, because the macro's read
@@ -169,24 +169,26 @@ level and the held fields they qualify.
 Size and outline
 ----------------
 
-Trial synthesis at one tap gives 75,483 cells and 453,000 um² (run 01 and run 03 in
-``runs/``). That is about twice the 40,000 cells that the requirements estimate, at the
-area they assumed: the delay-oriented mapping builds the multipliers from small two-input
-gates, so a cell averages 6 um² rather than 11 um². The planned size is therefore 75,000
-cells at one tap. Two and three taps give 85,180 and 89,143 cells, further from the
-estimate, so ``TAPS`` is 1.
+Synthesis maps the logic to a delay target of 8 ns at the slow corner with area recovery,
+and builds the multiply-accumulates as adder trees with a prefix adder at the end. At one
+tap this gives 44,111 cells and 399,384 um² (run 06 in ``runs/``), close to the 40,000
+cells that the requirements estimate. The first mapping, for delay alone, gave 75,483 cells
+of about 6 um² each and a netlist that did not route (run 05). At that mapping two and
+three cross taps added about 10,000 and 14,000 cells (run 01), so ``TAPS`` is 1.
 
 Starting utilization is the standard-cell area after scan replacement (every flop counted
-at its scan twin's area), without taps, over the core area that the macros leave free::
+at its scan twin's area), without tap cells, over the core area that the macros leave free::
 
    core = macro area + cell area / 0.44
-        = 1,901,004 + 485,093 / 0.44 = 3,003,488 um²
-   width = sqrt(1.5 x core) = 2122.6 um, height = 1415.0 um
+        = 1,901,004 + 431,092 / 0.44 = 2,880,759 um²
+   width = sqrt(1.5 x core) = 2078.7 um, height = 1385.8 um
 
-The macro ring needs 2006.0 um across (two captures, a table, two 60 um channels and two
-20 um edge gaps) and 1390.6 um down, so the outline comes from utilization and the ring
-fits with 116 um and 26 um to spare. After snapping to the site and row grid the core is
-2122.90 x 1417.12 um inside a 12 um margin for the supply ring.
+The macro ring needs 1996.0 um across (two captures, a table, two 55 um channels and two
+20 um edge gaps) and 1380.6 um down, so the outline comes from utilization and the ring
+fits with 83 um and 5 um to spare. The middle tables are centred, so the spare width goes
+to the two vertical channels of each row, which are 96.6 um wide. The side channels are
+55 to 60 um tall, depending on where the macro tops snap. After snapping to the site and row grid the core is
+2078.74 x 1387.20 um inside a 12 um margin for the supply ring.
 
 Floorplan
 ---------
@@ -194,19 +196,35 @@ Floorplan
 The eight macros form a ring with their working ports facing the logic. The captures
 stand in the corners, the reference captures on the north and the feedback captures on the
 south beside the observation port. The captures are mirrored (R0, MY, MX, R180 from the
-north-west clockwise) so that both of their ports face the channels. ``table_h1`` stands at
-the north middle turned MX and ``table_v0`` at the south middle in R0, both with their read
-ports towards the centre. ``table_h0`` and ``table_v1`` stand at the middle of the west and
-east edges in R0. No macro is rotated by 90 degrees, so every macro keeps its met4 ring
-sides upright under the horizontal met5 straps.
+north-west clockwise) so that the data pins of the read-write port face a side channel and
+the address pins of the read port face a vertical channel. The 32 read data pins of each
+capture then face the north or south edge gap. ``table_h1`` stands at the north middle in
+R0 and ``table_v0`` at the south middle turned MX, so that the data pins of the read-write
+port, 68 on one edge, face the centre, and only 34 pins of the read port (its data,
+``clk1`` and one address bit) face the core edge. Read data leave the macros 0.35 to
+0.5 ns after the falling edge and have about 4.5 ns to spare at placement, which covers
+the way round through an edge gap. ``table_h0`` and ``table_v1`` stand at the
+middle of the west and east edges in R0. No macro is rotated by 90 degrees, so every macro
+keeps its met4 ring sides upright under the horizontal met5 straps.
 
 Every macro top is placed 0.8 um above a multiple of 6.9 um, where the SRAM pins meet the
-routing tracks cleanly. Rows within 4 um of a macro are cut, and soft placement blockages
-cover the first 20 to 30 um of each channel mouth. The real-time datapath fills the central
-region, and the engine and capture control spread into the channels beside the memories
-they use. The pins enter through the channel mouths of their edge: the modulator on the
-west, the DAC interface on the east, the observation receiver on the south, and the
-register port, clocks, resets and test ports on the north.
+routing tracks cleanly. Rows within 4 um of a macro are cut. The four side channels,
+between the side tables and the corner captures, are dead ends, and the logic placed in
+them could not leave through their open end (run 05). They are kept for routing under soft
+placement blockages, as are the edge gaps between the ring and the core edge, which carry
+the pins on the outer macro edges. The vertical channels beside the middle tables take
+logic, with soft blockages over the first 25 um of each mouth. The real-time datapath
+fills the central region, and the engine and capture control spread into the vertical
+channels beside the memories they use. The pins enter through the channel mouths of their
+edge: the modulator on the west, the DAC interface on the east, the observation receiver
+on the south, and the register port, clocks, resets and test ports on the north.
+
+With the side channels and edge gaps kept free, the centre holds about 66% of its area in
+cells after placement and the vertical channels 53 to 59%. The density budgets are 70%
+for the centre and for the area within 10 um of each ``xpic_index`` instance, and 60% for
+the vertical channels. The ECO adds at most 200 cells, about 500 um² at each of the four
+instances, and after placement the free row area round each of them is 3,900 to
+23,400 um² (run 06).
 
 Clock tree
 ----------
@@ -237,7 +255,7 @@ macros (56 mA at 1.8 V) shared by 52 straps of each supply, 0.0285 ohm per squar
 and W = 2147 um, the met5 drop is about 5 mV, 0.3% of the supply. The met4 segments
 between two met5 straps and the met1 rails add under 0.1 mV each. The drop budget therefore
 does not set the met4 pitch. Routing does: 40.48 um (44 tracks) is the widest pitch at which
-every row segment of a 60 um channel still meets a strap of each supply, and it leaves about
+every row segment of a 55 um channel still meets a strap of each supply, and it leaves about
 86% of met4 to signals.
 
 Test
@@ -255,4 +273,4 @@ The frozen design truncates the table index. The ECO changes the four ``xpic_ind
 instances to round to nearest and clamp at 255 (the rounded value reaches 256 only near
 full scale). It is a script on the routed database that adds at most 200 cells and moves
 at most 500, and it keeps the macros, pins, grid and clock tree. Local density around the
-four ``xpic_index`` instances is held below 55% so that the new cells find room.
+four ``xpic_index`` instances is held below 70% so that the new cells find room.

@@ -87,6 +87,24 @@ proc macro_channels {} {
   return $channels
 }
 
+# Edge gaps between the macro ring and the core edge, as boxes in um
+proc edge_gaps {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set x0 [um [$core xMin]]
+  set y0 [um [$core yMin]]
+  set x1 [um [$core xMax]]
+  set y1 [um [$core yMax]]
+  lassign [list $x1 $y1 $x0 $y0] rx0 ry0 rx1 ry1
+  dict for {wrapper inst} [sram_instances] {
+    lassign [inst_box $inst] mx0 my0 mx1 my1
+    set rx0 [expr {min($rx0, $mx0)}]
+    set ry0 [expr {min($ry0, $my0)}]
+    set rx1 [expr {max($rx1, $mx1)}]
+    set ry1 [expr {max($ry1, $my1)}]
+  }
+  return [list [list $x0 $y0 $x1 $ry0] [list $x0 $ry1 $x1 $y1] [list $x0 $ry0 $rx0 $ry1] [list $rx1 $ry0 $x1 $ry1]]
+}
+
 # Central region, one channel width inside the ring
 proc central_region {} {
   set srams [sram_instances]

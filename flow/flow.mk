@@ -5,18 +5,20 @@ flow_default_goal := $(.DEFAULT_GOAL)
 FLOW_BUILD ?= build/xpic_tx
 FLOW_RTL ?= rtl
 FLOW_TAPS ?=
+# Thread count of every OpenROAD stage, fixed so that runs repeat
+FLOW_THREADS ?= 8
 OPENROAD ?= openroad
 YOSYS ?= yosys
 
 flow_srams := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 flow_sram_views := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-flow_env := BUILD_DIR=$(FLOW_BUILD) RTL_DIR=$(FLOW_RTL) TAPS=$(FLOW_TAPS)
+flow_env := FLOW_THREADS=$(FLOW_THREADS) BUILD_DIR=$(FLOW_BUILD) RTL_DIR=$(FLOW_RTL) TAPS=$(FLOW_TAPS)
 flow_common := flow/settings.tcl flow/common.tcl
 flow_sdc := constraints/xpic_tx_common.sdc constraints/xpic_tx_func.sdc constraints/xpic_tx_shift.sdc
 flow_kit := $(flow_srams:%=$(FLOW_BUILD)/kit/%.lib) $(flow_srams:%=$(FLOW_BUILD)/kit/%.lef)
 
 # Run one OpenROAD stage: log name, script and any further variables
-flow_openroad = mkdir -p $(FLOW_BUILD)/logs && $(flow_env) $(3) $(OPENROAD) -exit -no_init -threads 8 -log $(FLOW_BUILD)/logs/$(1).log $(2)
+flow_openroad = mkdir -p $(FLOW_BUILD)/logs && $(flow_env) $(3) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/$(1).log $(2)
 
 # Inputs of each stage, whose content decides whether it runs again
 flow_inputs_synth := flow/synth.tcl flow/settings.tcl $(wildcard $(FLOW_RTL)/*.sv) $(flow_kit)
@@ -31,10 +33,11 @@ flow_inputs_chains := flow/stitch.tcl $(flow_common) $(FLOW_BUILD)/global.odb
 flow_inputs_placed := flow/detail.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/chains.odb
 flow_inputs_report := flow/report.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/placed.odb
 flow_inputs_cts := flow/cts.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/placed.odb
-flow_inputs_routed := flow/route.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/cts.odb
+flow_inputs_grouted := flow/groute.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/cts.odb
+flow_inputs_routed := flow/route.tcl $(flow_common) $(FLOW_BUILD)/grouted.odb
 flow_inputs_final := flow/finish.tcl flow/stream.py $(flow_common) $(FLOW_BUILD)/kit/xpic_tx.lyt $(FLOW_BUILD)/routed.odb
 
-.PHONY: synth floorplan place place-report cts route finish check-floorplan check-floorplan-bad flow-force
+.PHONY: synth floorplan place place-report cts groute route finish check-floorplan check-floorplan-bad flow-force
 .PHONY: flow-macros flow-pins flow-taps flow-pdn flow-scan flow-global flow-chains flow-detail
 
 synth: $(FLOW_BUILD)/synth.v
@@ -49,6 +52,7 @@ flow-chains: $(FLOW_BUILD)/chains.odb
 flow-detail: $(FLOW_BUILD)/placed.odb
 place: place-report
 cts: $(FLOW_BUILD)/cts.odb
+groute: $(FLOW_BUILD)/grouted.odb
 route: $(FLOW_BUILD)/routed.odb
 finish: $(FLOW_BUILD)/xpic_tx.gds
 place-report: $(FLOW_BUILD)/reports/placed_func.ok $(FLOW_BUILD)/reports/placed_shift.ok
@@ -117,6 +121,9 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/placed.inputs
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 	$(call flow_openroad,cts,flow/cts.tcl)
+
+$(FLOW_BUILD)/grouted.odb: $(FLOW_BUILD)/grouted.inputs
+	$(call flow_openroad,grouted,flow/groute.tcl)
 
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.inputs
 	$(call flow_openroad,routed,flow/route.tcl)

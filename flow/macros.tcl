@@ -70,22 +70,28 @@ dict for {wrapper entry} $plan {
 # Keep cells off the macro edges
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
-# Block the mouths of the channels softly so that the placer leaves their entries free
+# Keep the side channels and the edge gaps for routing, and the mouths of the vertical channels free.
+# The side channels are dead ends whose logic overflowed their open end (run 05).
 set block [ord::get_db_block]
+proc block_softly {box} {
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $blockage setSoft
+}
 foreach channel [macro_channels] {
   lassign $channel name direction box
   lassign $box cx0 cy0 cx1 cy1
   if {$direction eq "vertical"} {
-    set mouths [list [list $cx0 $cy0 $cx1 [expr {$cy0 + $mouth_depth}]] [list $cx0 [expr {$cy1 - $mouth_depth}] $cx1 $cy1]]
+    block_softly [list $cx0 $cy0 $cx1 [expr {$cy0 + $mouth_depth}]]
+    block_softly [list $cx0 [expr {$cy1 - $mouth_depth}] $cx1 $cy1]
+    puts [format "channel %-24s %-10s %6.1f um, mouths blocked" $name $direction [expr {$cx1 - $cx0}]]
   } else {
-    set mouths [list [list $cx0 $cy0 [expr {$cx0 + $mouth_depth}] $cy1] [list [expr {$cx1 - $mouth_depth}] $cy0 $cx1 $cy1]]
+    block_softly $box
+    puts [format "channel %-24s %-10s %6.1f um, blocked for routing" $name $direction [expr {$cy1 - $cy0}]]
   }
-  foreach mouth $mouths {
-    lassign $mouth bx0 by0 bx1 by1
-    set blockage [odb::dbBlockage_create $block [dbu $bx0] [dbu $by0] [dbu $bx1] [dbu $by1]]
-    $blockage setSoft
-  }
-  puts [format "channel %-24s %-10s %6.1f um" $name $direction [expr {$direction eq "vertical" ? $cx1 - $cx0 : $cy1 - $cy0}]]
+}
+foreach gap [edge_gaps] {
+  block_softly $gap
 }
 
 write_stage macros

@@ -8,7 +8,7 @@ set report_dir $build_dir/reports
 set kit_dir $build_dir/kit
 # Cross taps from the RTL unless a run overrides them
 set taps [expr {[info exists ::env(TAPS)] ? $::env(TAPS) : ""}]
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? [file normalize $::env(RTL_DIR)] : "$root/rtl"}]
 set sdc_func $root/constraints/xpic_tx_func.sdc
 set sdc_shift $root/constraints/xpic_tx_shift.sdc
@@ -43,6 +43,9 @@ set setup_corner ss_100C_1v60
 set synth_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set abc_driver sky130_fd_sc_hd__buf_1
 set abc_load 5
+# Mapping for delay alone gave 75,000 small cells that did not route. At 8 ns every path
+# is still mapped at its fastest, and the rest is mapped for area.
+set abc_delay_target 8.0
 
 # Floorplan
 set target_utilization 0.44
@@ -50,7 +53,7 @@ set utilization_tolerance 0.01
 set aspect_ratio 1.5
 set core_margin 12.0
 set edge_gap 20.0
-set channel_width 60.0
+set channel_width 55.0
 set channel_width_min 40.0
 set macro_halo 4.0
 set mouth_depth 25.0
@@ -63,12 +66,12 @@ set core_size {}
 # Macro ring: wrapper, place, orientation
 set macro_ring {
   u_cap_ref_h north_west R0
-  u_table_h1  north      MX
+  u_table_h1  north      R0
   u_cap_ref_v north_east MY
   u_table_h0  west       R0
   u_table_v1  east       R0
   u_cap_fb_h  south_west MX
-  u_table_v0  south      R0
+  u_table_v0  south      MX
   u_cap_fb_v  south_east R180
 }
 set allowed_orientations {R0 MX MY R180}
@@ -116,13 +119,17 @@ set hold_cells {*__dlygate* *__clkdlybuf*}
 set hold_margin 0.05
 
 # Routing
-# Offer met3 and met4 whole. The router's layer assignment fills met1 and met2 first,
-# so more room there only moves overflow down; the upper layers were half empty.
-set route_adjustments {met1 0.45 met2 0.35 met3 0.0 met4 0.0}
+# Offer met3 and met4 whole and most of met1 and met2. The macros leave only the channels
+# to route in, and at 0.45 and 0.35 the vertical channels beside the middle tables overflowed.
+set route_adjustments {met1 0.3 met2 0.2 met3 0.0 met4 0.0}
+# The global router settles at about 2,000 overflowing gcells in the vertical channels beside
+# the middle tables, so the first pass hands that to detailed routing.
+set route_congestion_iterations 30
+set route_allow_congestion 1
 set diode_master sky130_fd_sc_hd__diode_2
 set fill_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Floorplan check
-set density_limits {central 0.55 channel 0.60 index 0.55}
+set density_limits {central 0.70 channel 0.60 index 0.70}
 set index_flops {*u_index*}
 set index_margin 10.0

@@ -15,9 +15,9 @@ read_slang --top $design {*}$parameters --ignore-assertions {*}[lsort [glob $rtl
 setattr -unset init
 hierarchy -check -top $design
 
-# Run the generic script flat
-synth -top $design -flatten -booth -noabc -run :fine
-synth -top $design -flatten -booth -noabc -run fine:check
+# Run the generic script flat, with adder trees for the multiply-accumulates
+synth -top $design -flatten -booth -arith_tree -noabc -run :fine
+synth -top $design -flatten -booth -arith_tree -noabc -run fine:check
 chformal -remove
 delete t:\$print
 
@@ -35,12 +35,13 @@ dfflibmap -liberty $synth_lib {*}$dont_use_args
 opt
 setundef -zero
 
-# Map logic for delay
+# Map logic to a delay target with area recovery
 set constraints [open $build_dir/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load"
 close $constraints
-abc -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c" \
+set target [expr {int($abc_delay_target * 1000)}]
+abc -script "+strash;&get,-n;&dch;&nf,-D,$target;&put;buffer,-p;upsize,-D,$target;dnsize,-D,$target;stime,-p" \
   -liberty $synth_lib {*}$dont_use_args -constr $build_dir/abc.constr
 
 # Clean up and tie constants

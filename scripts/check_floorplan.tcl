@@ -66,12 +66,12 @@ verdict utilization [expr {abs($utilization - $target_utilization) <= $utilizati
 # Macros: the plan's ring, corners and orientations, never turned 90 degrees
 set plan {
   u_cap_ref_h north_west {}
-  u_table_h1  north      MX
+  u_table_h1  north      R0
   u_cap_ref_v north_east {}
   u_table_h0  west       R0
   u_table_v1  east       R0
   u_cap_fb_h  south_west {}
-  u_table_v0  south      R0
+  u_table_v0  south      MX
   u_cap_fb_v  south_east {}
 }
 set upright {R0 MX MY R180}
@@ -127,35 +127,51 @@ lassign [ring_span $sizes] ring_width ring_height
 verdict "column height" [expr {$core_height >= $ring_height}] [format "the ring needs %.1f um of %.1f" $ring_height $core_height]
 verdict "row width" [expr {$core_width >= $ring_width}] [format "the ring needs %.1f um of %.1f" $ring_width $core_width]
 
-# Keep-outs: soft blockages over each channel mouth and nowhere else, rows clear of the macro halos
+# Keep-outs: soft blockages over each mouth of a vertical channel, over each side channel and
+# over the edge gaps, and nowhere else; rows clear of the macro halos
 set blockages {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend blockages [list [$blockage isSoft] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+proc same_box {first second} {
+  foreach a $first b $second {
+    if {abs($a - $b) > 0.01} { return 0 }
+  }
+  return 1
 }
 set matched 0
 foreach channel [macro_channels] {
   lassign $channel name direction box
   lassign $box x0 y0 x1 y1
   set mouths 0
+  set whole 0
   foreach blockage $blockages {
     lassign $blockage soft bx0 by0 bx1 by1
     if {!$soft} continue
-    if {$direction eq "vertical"} {
-      set across [expr {abs($bx0 - $x0) < 0.01 && abs($bx1 - $x1) < 0.01}]
-      set depth [expr {$by1 - $by0}]
-      set at_end [expr {abs($by0 - $y0) < 0.01 || abs($by1 - $y1) < 0.01}]
-    } else {
-      set across [expr {abs($by0 - $y0) < 0.01 && abs($by1 - $y1) < 0.01}]
-      set depth [expr {$bx1 - $bx0}]
-      set at_end [expr {abs($bx0 - $x0) < 0.01 || abs($bx1 - $x1) < 0.01}]
-    }
-    if {$across && $at_end && $depth >= 20 && $depth <= 30} { incr mouths }
+    if {[same_box [list $bx0 $by0 $bx1 $by1] $box]} { incr whole }
+    set across [expr {abs($bx0 - $x0) < 0.01 && abs($bx1 - $x1) < 0.01}]
+    set depth [expr {$by1 - $by0}]
+    set at_end [expr {abs($by0 - $y0) < 0.01 || abs($by1 - $y1) < 0.01}]
+    if {$direction eq "vertical" && $across && $at_end && $depth >= 20 && $depth <= 30} { incr mouths }
   }
-  incr matched $mouths
-  verdict "mouths $name" [expr {$mouths == 2}] "$mouths of 2 mouths under a soft blockage 20 to 30 um deep"
+  if {$direction eq "vertical"} {
+    incr matched $mouths
+    verdict "mouths $name" [expr {$mouths == 2}] "$mouths of 2 mouths under a soft blockage 20 to 30 um deep"
+  } else {
+    incr matched $whole
+    verdict "side channel $name" [expr {$whole == 1}] "[expr {$whole ? "kept for routing under a soft blockage" : "open to placement"}]"
+  }
 }
-verdict "blockages" [expr {[llength $blockages] == $matched}] "[llength $blockages] blockages, [expr {[llength $blockages] - $matched}] outside the channel mouths"
+set gaps_blocked 0
+foreach gap [edge_gaps] {
+  foreach blockage $blockages {
+    if {[lindex $blockage 0] && [same_box [lrange $blockage 1 4] $gap]} { incr gaps_blocked }
+  }
+}
+incr matched $gaps_blocked
+verdict "edge blockages" [expr {$gaps_blocked == 4}] "$gaps_blocked of 4 edge gaps under a soft blockage"
+verdict "blockages" [expr {[llength $blockages] == $matched}] "[llength $blockages] blockages, [expr {[llength $blockages] - $matched}] elsewhere"
 set crossing 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -310,7 +326,8 @@ foreach inst [$block getInsts] {
 foreach {name region kind} $regions total $used room $free {
   set density [expr {$room > 0 ? $total / $room : 0.0}]
   set limit [dict get $density_limits $kind]
-  verdict "density $name" [expr {$density <= $limit}] [format "%.1f%% (at most %.0f%%)" [expr {100 * $density}] [expr {100 * $limit}]]
+  verdict "density $name" [expr {$density <= $limit}] \
+    [format "%.1f%% of %.0f um2 of rows, %.0f um2 free (at most %.0f%%)" [expr {100 * $density}] $room [expr {$room - $total}] [expr {100 * $limit}]]
 }
 
 # Close with the verdict
