@@ -190,8 +190,9 @@ Floorplan after the routing trials
      - The lower west side channel must carry 83 nets of ``table_h0``, 51 of
        ``cap_fb_h`` and the modulator pins, against 132 to 171 horizontal tracks.
      - serious
-     - The modulator and DAC pins are split over both side channels of their edge.
-     - run 07: global routing overflow in the side channels
+     - The modulator and DAC pins are split over both side channels of their edge, one
+       polarization in each.
+     - run 06: overflow after 10 iterations of global routing fell from 2,321 to 1,311
    * - L3
      - The plan said both ports of each capture face a channel. The 32 read data pins of
        every capture face the north or south edge gap.

@@ -217,7 +217,10 @@ logic, with soft blockages over the first 25 um of each mouth. The real-time dat
 fills the central region, and the engine and capture control spread into the vertical
 channels beside the memories they use. The pins enter through the channel mouths of their
 edge: the modulator on the west, the DAC interface on the east, the observation receiver
-on the south, and the register port, clocks, resets and test ports on the north.
+on the south, and the register port, clocks, resets and test ports on the north. The
+modulator and DAC pins of the horizontal polarization enter through the upper side channel
+of their edge and those of the vertical polarization through the lower one, so that no
+side channel carries a whole interface beside the data pins of two macros.
 
 With the side channels and edge gaps kept free, the centre holds about 66% of its area in
 cells after placement and the vertical channels 53 to 59%. The density budgets are 70%

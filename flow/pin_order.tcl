@@ -5,15 +5,19 @@
 # order written. A bus written [23:0] is placed from bit 23 to bit 0.
 
 # West: modulator, through the channel under table_h0
-pin_group west u_table_h0/u_cap_fb_h met3 {
+pin_group west u_cap_ref_h/u_table_h0 met3 {
   mod_valid
   mod_h[23:0]
+}
+pin_group west u_table_h0/u_cap_fb_h met3 {
   mod_v[23:0]
 }
 
 # East: DAC interface, through the channel under table_v1
-pin_group east u_table_v1/u_cap_fb_v met3 {
+pin_group east u_cap_ref_v/u_table_v1 met3 {
   dac_h[23:0]
+}
+pin_group east u_table_v1/u_cap_fb_v met3 {
   dac_v[23:0]
 }
 

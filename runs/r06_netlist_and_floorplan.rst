@@ -77,6 +77,9 @@ where it lies.
    * - the same, routability-driven placement
      - 0.3, 0.2, 0, 0
      - 2,694
+   * - wirelength-driven, modulator and DAC pins split over both side channels
+     - 0.3, 0.2, 0, 0
+     - 1,311
 
 With the side channels open the overflow spreads over every channel. Blocked, the rest
 sits in the vertical channels beside the middle tables, near their mouths: logic placed
@@ -85,7 +88,10 @@ deep in a vertical channel has to leave through the mouth too. Turning ``table_h
 with less met1 and met2 held back the overflow falls to about 2,300. Given more iterations
 it did not settle: 1,681 after 20 and 2,604 after 35 (0.3 and 0.2), and 6,571 after 15 at
 0.45 and 0.35. Routability-driven placement inflated the cells by 34% and routed no
-better.
+better. The modulator and the DAC interface entered their edge through one side channel
+each, which then carried the pins beside the data pins of two macros. With one
+polarization in each side channel of the edge the overflow fell to 1,311, all of it in
+the mouths of three vertical channels.
 
 The centre holds 66% of its rows in cells with the side channels blocked, above the 55%
 that the plan allowed. The plan now budgets 70% there and keeps the side channels and the
