@@ -36,7 +36,7 @@ function:
 
 # Sign-off constraint checks on the placed database
 early: $(FLOW_BUILD)/placed.odb
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/placed.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) -D build=$(FLOW_BUILD) --early $(FLOW_BUILD)/placed.odb --out build/signoff/early -j $(SIGNOFF_CORES)
 
 clean:
 	rm -rf build/xpic_tx build/bench build/signoff

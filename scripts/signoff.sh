@@ -35,7 +35,7 @@ own_check() {
 
 # Run the sign-off command on every check
 echo "signoff: signoff run $config"
-signoff run "$config" --out "$out" -j "${SIGNOFF_CORES:-8}" | tee "$log_dir/signoff_run.log"
+signoff run "$config" -D build="$run" --out "$out" -j "${SIGNOFF_CORES:-8}" | tee "$log_dir/signoff_run.log"
 verdict=$(tail -n 1 "$log_dir/signoff_run.log")
 case "$verdict" in
   "SIGNOFF PASS"*) ;;

@@ -2,10 +2,14 @@ include = ["signoff/xpic_tx.limits.toml", "signoff/xpic_tx.sources.toml"]
 design = "design.json"
 patience = 4
 
+# Build folder of the revision under sign-off
+[vars]
+build = "build/xpic_tx"
+
 [files]
-synth = "build/xpic_tx/synth.v"
-odb = "build/xpic_tx/final.odb"
-gds = "build/xpic_tx/xpic_tx.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/xpic_tx.gds"
 
 # Modes
 [[mode]]
