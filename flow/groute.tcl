@@ -31,7 +31,8 @@ read_sdc $sdc_shift
 repair_timing -hold -hold_margin $hold_margin
 read_sdc $sdc_func
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+global_route -end_incremental -congestion_iterations $route_congestion_iterations {*}$congestion \
+  -congestion_report_file $report_dir/route_congestion_repair.rpt
 
 # Protect the gates from antenna charge, with the diodes legalized in place
 step "repair_antennas"
