@@ -91,7 +91,8 @@ it did not settle: 1,681 after 20 and 2,604 after 35 (0.3 and 0.2), and 6,571 af
 better. The modulator and the DAC interface entered their edge through one side channel
 each, which then carried the pins beside the data pins of two macros. With one
 polarization in each side channel of the edge the overflow fell to 1,311, all of it in
-the mouths of three vertical channels.
+the mouths of three vertical channels. That placement has a WNS of -0.255 ns and a TNS of
+-7.6 ns at ss_100C_1v60 with ideal clocks, and hold slack of +0.480 ns.
 
 The centre holds 66% of its rows in cells with the side channels blocked, above the 55%
 that the plan allowed. The plan now budgets 70% there and keeps the side channels and the
