@@ -20,12 +20,14 @@ sdc = ["constraints/xpic_tx_func.sdc"]
 name = "shift"
 sdc = ["constraints/xpic_tx_shift.sdc"]
 
-# Memories
+# Memories, with the run-time LEF copies that give every input a gate area for antenna checks
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Scan
 [[inserted]]
