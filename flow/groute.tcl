@@ -20,16 +20,24 @@ set congestion [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
 global_route -congestion_iterations $route_congestion_iterations {*}$congestion \
   -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
-# Repair timing on the routed estimates, in both modes
+# Repair slew and timing on the routed estimates, in both modes. The global route is
+# opened only around each legalization, because an open route reroutes every net that
+# repair touches, one at a time.
+step "repair_design"
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations $route_congestion_iterations {*}$congestion
+
 step "repair_timing"
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 read_sdc $sdc_shift
 repair_timing -hold -hold_margin $hold_margin
 read_sdc $sdc_func
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations $route_congestion_iterations {*}$congestion \
   -congestion_report_file $report_dir/route_congestion_repair.rpt
