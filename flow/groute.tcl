@@ -5,7 +5,6 @@ read_corner_libs $hold_corners
 set_wire_parasitics
 set ::clock_tree_built 1
 read_sdc $sdc_func
-set_dont_use $repair_dont_use
 
 # Route signals on met1 to met4 and clocks on met3 and met4, with room left on the lower layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
@@ -19,28 +18,6 @@ step "global_route"
 set congestion [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
 global_route -congestion_iterations $route_congestion_iterations {*}$congestion \
   -congestion_report_file $report_dir/route_congestion.rpt -verbose
-
-# Repair slew and timing on the routed estimates, in both modes. The global route is
-# opened only around each legalization, because an open route reroutes every net that
-# repair touches, one at a time.
-step "repair_design"
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_iterations $route_congestion_iterations {*}$congestion
-
-step "repair_timing"
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-read_sdc $sdc_shift
-repair_timing -hold -hold_margin $hold_margin
-read_sdc $sdc_func
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_iterations $route_congestion_iterations {*}$congestion \
-  -congestion_report_file $report_dir/route_congestion_repair.rpt
 
 # Protect the gates from antenna charge, with the diodes legalized in place
 step "repair_antennas"
