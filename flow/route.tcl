@@ -8,8 +8,8 @@ global_connect
 
 # Route in at most 30 passes, and leave what remains to the DRC report
 step "detailed_route"
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $report_dir/route_drc.rpt -droute_end_iter 30 -verbose 1
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 30 -verbose 1
 
 # Count what is left
 step "check_antennas"

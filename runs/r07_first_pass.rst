@@ -1,0 +1,53 @@
+Run 07: first pass to GDS
+=========================
+
+Run 07 takes the run 06 netlist and floorplan, with the modulator and DAC pins split over
+both side channels of their edge, through every stage of ``flow/flow.mk`` at eight
+threads (``make route FLOW_BUILD=build/run07``).
+
+Clock tree
+----------
+
+The own ``clk_dsp`` tree reaches 2,534 flop and SRAM clock pins and the three clock gates.
+On placement estimates (``scripts/check_clock_tree.tcl`` on the tree stage's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion, ns
+     - skew, ns
+   * - ss_100C_1v60
+     - 2.746 to 2.978
+     - 0.232
+   * - tt_025C_1v80
+     - 1.543 to 1.702
+     - 0.159
+   * - ff_n40C_1v95
+     - 1.044 to 1.166
+     - 0.122
+
+After repair on the same estimates the worst setup slack is -0.037 ns (total -0.1 ns) at
+ss_100C_1v60 and the worst hold slack +0.050 ns, in both modes::
+
+   cts func: worst setup slack -0.037 ns, total -0.1 ns, worst hold slack 0.050 ns
+
+Global routing
+--------------
+
+After the clock tree, 30 congestion iterations end with 3,225 overflowing gcells, more
+than the 1,311 that 10 iterations left on the placed trial of run 06. The clock buffers
+and the clock nets, which route on met3 and met4, add to the same vertical channel
+mouths::
+
+   met1   204695   138157   67.49%   2 / 2 /  700
+   met2   217778   142723   65.54%   1 / 2 / 1712
+   met3   210089   119567   56.91%   2 / 1 /  434
+   met4   138712    52115   37.57%   1 / 2 /  379
+   Total  771274   452562   58.68%   6 / 7 / 3225
+
+The first script repaired slew and timing on the global-route estimates. ``repair_design``
+made no progress in 16 minutes with the incremental route open, and none in 18 minutes
+with it closed, because every net that it touches is rerouted in the congested grid. The
+stage now routes, repairs antennas and reports, and timing is judged again on the
+extracted routed design.
