@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/xpic_tx.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: help ci bench bench-taps reset-x function early signoff clean picture sources
+.PHONY: help ci bench bench-taps reset-x function early signoff clean picture picture-routed sources
 
 help:
 	@echo "make bench         testbench runs on the RTL"
@@ -45,10 +45,13 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-# Layout picture of the placed design, committed under runs/
+# Layout pictures of the placed and the routed design, committed under runs/
 picture: $(FLOW_BUILD)/placed.odb
 	DEF_DB=$(FLOW_BUILD)/placed.odb DEF_OUT=$(FLOW_BUILD)/placed.def openroad -exit -no_init -threads 2 scripts/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_BUILD)/placed.def -rd png=runs/xpic_tx_placed.png -rd size=720
+
+picture-routed: $(FLOW_BUILD)/xpic_tx.gds
+	klayout -zz -r scripts/routed_picture.py -rd gds=$(FLOW_BUILD)/xpic_tx.gds -rd png=runs/xpic_tx_routed.png -rd size=720
 
 # Feed points of the met5 straps for the drop analysis, committed under signoff/
 sources: $(FLOW_BUILD)/pdn.odb
