@@ -40,3 +40,25 @@ reason = "scan flops are swapped in and stitched into chains by location during 
 [[timing.macro_pin]]
 name = ["u_table_*.u_sram/addr0*", "u_table_*.u_sram/addr1*", "u_table_*.u_sram/wmask0*", "u_cap_*.u_sram/addr0*", "u_cap_*.u_sram/addr1*", "u_cap_*.u_sram/wmask0*"]
 reason = "the SRAM Liberty limits these inputs to 40 ps, which no kit cell reaches at ss_100C_1v60 (a buf_16 gives about 46 ps into one pin); a register drives each group from beside the macro, and the constraints hold them to 1.5 ns"
+
+# Clock-domain crossings of the register bridge and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_level", "u_bridge.ack_level", "u_bridge.running"]
+reason = "handshake request and acknowledge levels and the running flag of the clk_dsp domain, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_addr", "u_bridge.hold_we", "u_bridge.hold_wdata"]
+reason = "request fields held from before the request level rises until the acknowledge, loaded on clk_dsp only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.rdata_hold"]
+reason = "read data held from before the acknowledge level rises, loaded on clk_reg only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each asserted and released through a two-flop synchronizer of its domain"
