@@ -80,7 +80,7 @@ Ports
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      -
-     - scan chains; ``scan_out`` is 0 in operation
+     - scan chains; ``scan_out[i]`` follows the last flop of chain i, also in operation
 
 Every data port is registered at the block edge. Inputs are sampled on the rising edge
 of their clock and outputs change just after it.

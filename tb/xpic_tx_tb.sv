@@ -298,8 +298,6 @@ module xpic_tx_tb;
       end
       seen_h[cycle] = dac_h;
       seen_v[cycle] = dac_v;
-      if (check_on && scan_out !== 8'h00 && cycle > 2)
-        fail($sformatf("scan_out is %02x in operation", scan_out));
       e = cycle - (LATENCY - 1);
       if (check_on && cycle >= zero_from) begin
         if (!epoch_reset_done) begin
