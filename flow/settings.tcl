@@ -120,10 +120,11 @@ set hold_margin 0.05
 
 # Routing
 # Offer met3 and met4 whole and most of met1 and met2. The macros leave only the channels
-# to route in, and at 0.45 and 0.35 the vertical channels beside the middle tables overflowed.
-set route_adjustments {met1 0.3 met2 0.2 met3 0.0 met4 0.0}
-# The global router settles at about 2,000 overflowing gcells in the vertical channels beside
-# the middle tables, so the first pass hands that to detailed routing.
+# to route in, and the vertical channels beside the middle tables overflowed 3,225 gcells
+# at 0.3 and 0.2 against 721 at 0.2 and 0.1 (run 07).
+set route_adjustments {met1 0.2 met2 0.1 met3 0.0 met4 0.0}
+# The global router leaves a few hundred overflowing gcells in the vertical channels beside
+# the middle tables, so the first pass hands them to detailed routing.
 set route_congestion_iterations 30
 set route_allow_congestion 1
 set diode_master sky130_fd_sc_hd__diode_2
