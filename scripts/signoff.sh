@@ -2,6 +2,7 @@
 # Whole sign-off of one revision
 #
 # Run as: scripts/signoff.sh [CONFIG] [BUILD], from a build that has reached final.odb.
+# Set SIGNOFF_RECORD=1 to renew runs/signoff.csv with the figures of this run.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -35,7 +36,7 @@ own_check() {
 
 # Run the sign-off command on every check
 echo "signoff: signoff run $config"
-signoff run "$config" -D build="$run" --out "$out" -j "${SIGNOFF_CORES:-8}" | tee "$log_dir/signoff_run.log"
+signoff run "$config" -D build="$run" --out "$out" -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_RECORD:+--record} | tee "$log_dir/signoff_run.log"
 verdict=$(tail -n 1 "$log_dir/signoff_run.log")
 case "$verdict" in
   "SIGNOFF PASS"*) ;;
