@@ -9,32 +9,38 @@ and OpenROAD Tcl flow.
 
 ![Placed xpic_tx: the macro ring, the datapath in the centre and the engine in the channels](runs/xpic_tx_placed.png)
 
-**Status: not signed off.** The RTL, the testbench and the flow through detailed placement
-are complete, and the placed design meets timing within 5% of the period at the slow
-corner. The clock tree meets its insertion and skew limits by placement estimate, but
-global routing still overflows, and so there is no GDS and no whole sign-off run yet (runs 04 and 05). The RTL
-is not frozen. Open items of the placed design are listed in `signoff/pending`.
+**Status: not signed off.** Run 07 takes the frozen RTL through synthesis, scan, the
+clock tree and global routing on met1 to met4 with 721 overflowing gcells left to
+detailed routing. Detailed routing, the GDS and the whole sign-off run of this revision
+are recorded in `runs/r07_first_pass.rst` as far as they have run. Sign-off's function,
+structure, crossing and equivalence checks pass on a trial database of run 07; its check
+against the RTL does not (`signoff/pending`).
+
+**RTL freeze.** The RTL is frozen at commit 1a6d21f (its last change is 62f0553). The standard-cell area is
+399,384 um² after synthesis and 431,092 um² with every flop at its scan twin's area, and
+44% starting utilization at 3:2 gives a core of 2078.74 x 1387.20 um (die 2103.58 x
+1414.40 um), which `core_size` in `flow/settings.tcl` now fixes. From here an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp period at ss_100C_1v60 | 12.5 ns | placed: worst setup slack -0.329 ns, total -4.8 ns | run 03 |
-| hold at ss and ff | 0 ns or better | placed, ideal clocks, at ss only: +0.579 ns | run 03 |
+| clk_dsp period at ss_100C_1v60 | 12.5 ns | after the clock tree, placement estimates: worst setup slack -0.037 ns, total -0.1 ns | run 07 |
+| hold at ss and ff | 0 ns or better | after the clock tree, placement estimates: +0.050 ns | run 07 |
 | latency, modulator to DAC | at most 12 cycles | 10 cycles | testbench, workload |
 | throughput | one sample per polarization per cycle | 1,000 samples per 1,000 cycles | testbench, workload |
 | adaptation pass | 512 x (TAPS + 1) cycles plus at most 16 | 1,039 at one tap (tail 15) | testbench, workload |
-| cells | about 40,000 estimated | 75,483 at one tap, 453,000 um² (the plan's area) | run 03 |
-| starting utilization | 44% | 43.8% | run 03 |
-| outline | 3:2 | core 2122.90 x 1417.12 um, not yet frozen | run 03 |
-| clk_dsp insertion at ss_100C_1v60 | at most 3.5 ns | 3.056 to 3.309 ns, placement estimate | run 04 |
-| clk_dsp skew at every corner | within 0.6 ns | 0.253 ns at ss, 0.174 at tt, 0.130 at ff | run 04 |
-| timing after the clock tree | no negative slack | setup +0.030 ns at ss, hold +0.047 ns at ff, both modes | run 04 |
-| global routing on met1 to met4 | no overflow | 61,842 on run 03, 13,563 with the side channels blocked | run 05 |
+| cells | about 40,000 estimated | 44,111 after synthesis at one tap, 399,384 um² | run 06 |
+| starting utilization | 44% | 43.9% | run 07 |
+| outline | 3:2 | core 2078.74 x 1387.20 um, fixed at RTL freeze | run 07 |
+| clk_dsp insertion at ss_100C_1v60 | at most 3.5 ns | 2.746 to 2.978 ns, placement estimate | run 07 |
+| clk_dsp skew at every corner | within 0.6 ns | 0.232 ns at ss, 0.159 at tt, 0.122 at ff, placement estimate | run 07 |
+| global routing on met1 to met4 | no overflow | 721 overflowing gcells after 30 iterations | run 07 |
+| detailed routing, DRC and LVS | clean | see the run record | run 07 |
 | static IR drop | within 3% per rail | not analysed yet; about 0.3% estimated in the plan | |
-| DRC and LVS | clean | not routed yet | |
 | testbench, coverage, mutants | sign-off bars | pass: lines 100%, branches 99.7%, mutants 30 of 30 and 19 of 20 caught | `make function` |
-| scan chains | eight, seven on clk_dsp | 7 x 705 or 706 flops and 131 on clk_reg, shift simulated | run 03 |
+| scan chains | eight, seven on clk_dsp | 7 x 705 or 706 flops and 131 on clk_reg, shift simulated on the placed netlist | run 07, CI |
 
 ## Using the repository
 
@@ -55,7 +61,8 @@ The test command is `bash .ci/run`, which runs `make ci`. You need:
 | `make check-floorplan` | the placed design against the floorplan and scan plan |
 | `make early` | sign-off's constraint checks on the placed database |
 | `make ci` | all of the above, as continuous integration runs it (about 16 minutes) |
-| `make signoff` | every stage to GDS, the sign-off command and the own checks (routing does not converge yet) |
+| `make route` | the flow on through the clock tree, global routing and detailed routing |
+| `make signoff` | every stage to GDS, the sign-off command and the own checks (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 
 Builds go to `build/`, which is never committed. Each flow stage saves its database and
 runs again only when the content of its inputs changes.
