@@ -78,3 +78,23 @@ crossings and equivalence checks passed once the four bridge and reset crossings
 listed, and the gate-level bench failed only its check that ``scan_out`` stays 0 in
 operation. The chains stitched during layout end on functional flops, so the port moves
 with them. The specification now says so, and the bench no longer checks it.
+
+Detailed routing
+----------------
+
+Detailed routing starts from the global route with 721 overflowing gcells and 56,494
+filler cells placed. Pin access takes 6 minutes. The first pass ends with 86,098
+markers after 26 minutes on eight threads, and the second with 66,815 after about 50
+more::
+
+   [INFO DRT-0199]   Number of violations = 86098.
+   [INFO DRT-0199]   Number of violations = 66815.
+
+At that rate the 30 passes of the committed stage would take most of a day, so shorter
+runs of the same stage from the same global route (``-droute_end_iter`` 1 and 3) were
+started to reach a database and a GDS for the first sign-off run. The markers sit where
+the global route overflowed and in the vertical channel mouths, and a clean route needs
+less wiring there first: fewer cells deep in the vertical channels, or the engine's
+multiply-accumulates moved out of them. What these runs reached is stated below when they
+end; nothing of detailed routing, the GDS or the whole sign-off run is claimed here
+before that.
