@@ -92,9 +92,7 @@ more::
 
 At that rate the 30 passes of the committed stage would take most of a day, so shorter
 runs of the same stage from the same global route (``-droute_end_iter`` 1 and 3) were
-started to reach a database and a GDS for the first sign-off run. The markers sit where
-the global route overflowed and in the vertical channel mouths, and a clean route needs
-less wiring there first: fewer cells deep in the vertical channels, or the engine's
-multiply-accumulates moved out of them. What these runs reached is stated below when they
+started to reach a database and a GDS for the first sign-off run. Where the markers lie
+was not read yet. What these runs reached is stated below when they
 end; nothing of detailed routing, the GDS or the whole sign-off run is claimed here
 before that.
