@@ -6,10 +6,11 @@ read_stage grouted
 filler_placement $fill_masters
 global_connect
 
-# Route in at most 30 passes, and leave what remains to the DRC report
+# Route in two passes and leave what remains to the DRC report. At the present congestion a
+# pass takes about 50 minutes and removes a quarter of the markers (run 07).
 step "detailed_route"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 1 -verbose 1
 
 # Count what is left
 step "check_antennas"

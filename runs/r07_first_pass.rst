@@ -90,9 +90,71 @@ more::
    [INFO DRT-0199]   Number of violations = 86098.
    [INFO DRT-0199]   Number of violations = 66815.
 
-At that rate the 30 passes of the committed stage would take most of a day, so shorter
-runs of the same stage from the same global route (``-droute_end_iter`` 1 and 3) were
-started to reach a database and a GDS for the first sign-off run. Where the markers lie
-was not read yet. What these runs reached is stated below when they
-end; nothing of detailed routing, the GDS or the whole sign-off run is claimed here
-before that.
+At that rate the 30 passes first planned would take most of a day, so the stage now stops
+after two passes. The run 07 database was routed so, from the global route above on seven
+threads (``build/run12``), and the final stage renamed the clock nets and streamed the GDS.
+It holds 3,106,395 um of signal wire (1,063,522 on met1, 984,305 on met2, 753,757 on met3
+and 304,811 on met4) and 424,846 vias, and ``check_antennas`` finds 814 nets over their
+ratio. Where the markers lie was not read yet.
+
+Sign-off
+--------
+
+The sign-off command was run on this database in five groups at once, each with its own
+output folder (``signoff run signoff/xpic_tx.toml -D build=build/run12 --only ...``),
+because the session had no time left for one run after the other. Every check was run
+except ``coverage`` and ``mutants`` (passed by ``make function`` on the same RTL),
+``record``, ``rebuilt``, ``levels`` and ``faults``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure
+   * - lock, design, bench, goals, size
+     - pass
+     - latency 10 cycles, 1,000 samples per 1,000 cycles, 44,103 synthesized cells
+   * - structure, crossings, equiv, gatesim
+     - pass
+     - gatesim 20 of 20 runs on the synthesized and the final netlist
+   * - rtl
+     - running
+     - on the trial database it failed (``signoff/pending``)
+   * - placement, macros, grid
+     - pass
+     - 46,739 cells, 476,954 um² of cells
+   * - power, ir
+     - pass
+     - 109.4 mW (54.3 mW of it the SRAMs' assumed power), drop 0.30% (5.4 mV)
+   * - routing
+     - fail
+     - 17,912 markers of the router's checker: 6,219 met1 spacing, 5,753 met1 shorts,
+       1,672 met2 and 1,318 met3 spacing, 440 mcon cut spacing, and the rest
+   * - antenna
+     - fail
+     - 814 nets, worst ratio 3,674 against 400
+   * - parasitics, corners, sdc, constrained, exceptions
+     - pass
+     -
+   * - slack
+     - fail
+     - setup -22.8 ns at ss_100C_1v60 (1,114 of 10,516 endpoints), -6.4 ns at tt; hold
+       -0.177 ns (13 to 109 endpoints per corner)
+   * - electrical
+     - fail
+     - 6,572 pins over the slew limit at ss_100C_1v60, worst 16.1 ns; 1,307 over
+       their capacitance
+   * - clocks
+     - fail
+     - port register skew 0.624 ns against 0.5 at ss_100C_1v60, 12 of 160 port registers
+   * - drc, lvs
+     - running
+     - not finished when this record was written
+
+The setup, slew and capacitance misses most likely come from nets that detour round the
+macros after routing and were never buffered for it, since the same database reads
+-0.039 ns on placement estimates and the worst path runs through a pin with 16 ns of
+slew. This was reasoned from the figures, not traced net by net. They need the repair on
+routed parasitics that ``flow/repair.tcl`` is written for but that was not run. The
+worst hold miss is a short path into the scan input of a capture pin register.

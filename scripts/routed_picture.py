@@ -20,6 +20,14 @@ view.set_config("text-visible", "false")
 view.load_layout(gds_file, False)
 view.load_layer_props(os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd", "sky130hd.lyp"))
 view.max_hier()
+
+# Hide the met5 straps and the metal fill, which would cover the routing
+iterator = view.begin_layers()
+while not iterator.at_end():
+    node = iterator.current()
+    if node.source_layer == 72 or node.source_datatype == 28:
+        node.visible = False
+    iterator.next()
 view.zoom_fit()
 
 # Keep the die's aspect in the picture

@@ -7,14 +7,17 @@ modulator and observation receiver samples. It is built flat in sky130hd at 80 M
 eight of the kit's OpenRAM macros, and is taken to sign-off with the project's own Yosys
 and OpenROAD Tcl flow.
 
-![Placed xpic_tx: the macro ring, the datapath in the centre and the engine in the channels](runs/xpic_tx_placed.png)
+![Placed xpic_tx: the macro ring, the datapath in the centre and the engine in the vertical channels](runs/xpic_tx_placed.png)
+
+The routed GDS of run 07 is drawn in `runs/xpic_tx_routed.png` (`make picture-routed`).
 
 **Status: not signed off.** Run 07 takes the frozen RTL through synthesis, scan, the
-clock tree and global routing on met1 to met4 with 721 overflowing gcells left to
-detailed routing. Detailed routing, the GDS and the whole sign-off run of this revision
-are recorded in `runs/r07_first_pass.rst` as far as they have run. Sign-off's function,
-structure, crossing and equivalence checks pass on a trial database of run 07; its check
-against the RTL does not (`signoff/pending`).
+clock tree, global and detailed routing on met1 to met4 and the GDS, and sign-off has run
+every check on it in both modes. The function, logic (but the check against the RTL),
+placement, grid, power and drop checks pass. Routing leaves 17,912 markers, 814 nets
+break the antenna rule, and the routed nets were not repaired for timing, so setup misses
+by 22.8 ns at the slow corner. Every miss is listed with its figure in `signoff/pending`
+and `runs/r07_first_pass.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 1a6d21f (its last change is 62f0553). The standard-cell area is
 399,384 um² after synthesis and 431,092 um² with every flop at its scan twin's area, and
@@ -37,8 +40,11 @@ needs a reason from a report, a review or a failing test.
 | clk_dsp insertion at ss_100C_1v60 | at most 3.5 ns | 2.746 to 2.978 ns, placement estimate | run 07 |
 | clk_dsp skew at every corner | within 0.6 ns | 0.232 ns at ss, 0.159 at tt, 0.122 at ff, placement estimate | run 07 |
 | global routing on met1 to met4 | no overflow | 721 overflowing gcells after 30 iterations | run 07 |
-| detailed routing, DRC and LVS | clean | see the run record | run 07 |
-| static IR drop | within 3% per rail | not analysed yet; about 0.3% estimated in the plan | |
+| detailed routing on met1 to met4 | clean | 17,912 markers after two passes, 814 antenna nets | run 07 |
+| timing after routing | no negative slack | setup -22.8 ns, hold -0.177 ns at ss_100C_1v60, not repaired | run 07 |
+| DRC and LVS | clean | the decks were still running when this was written | run 07 |
+| power on the workload | | 109.4 mW, 54.3 mW of it the SRAMs' assumed 3 mW each and their Liberty | run 07 |
+| static IR drop | within 3% per rail | 0.30% (5.4 mV), met5 straps fed at their west and east ends | run 07 |
 | testbench, coverage, mutants | sign-off bars | pass: lines 100%, branches 99.7%, mutants 30 of 30 and 19 of 20 caught | `make function` |
 | scan chains | eight, seven on clk_dsp | 7 x 705 or 706 flops and 131 on clk_reg, shift simulated on the placed netlist | run 07, CI |
 
