@@ -148,7 +148,11 @@ except ``coverage`` and ``mutants`` (passed by ``make function`` on the same RTL
    * - clocks
      - fail
      - port register skew 0.624 ns against 0.5 at ss_100C_1v60, 12 of 160 port registers
-   * - drc, lvs
+   * - lvs
+     - fail
+     - 1,083 shorts, the routing shorts above; 49 places where a wire touches the inner
+       met1 or met2 of an SRAM
+   * - drc
      - running
      - not finished when this record was written
 
@@ -158,3 +162,28 @@ macros after routing and were never buffered for it, since the same database rea
 slew. This was reasoned from the figures, not traced net by net. They need the repair on
 routed parasitics that ``flow/repair.tcl`` is written for but that was not run. The
 worst hold miss is a short path into the scan input of a capture pin register.
+
+Own checks
+----------
+
+On the final database, with the parasitics that sign-off extracted at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure
+   * - clk_dsp insertion and skew (``scripts/check_clock_tree.tcl``)
+     - fail at ss_100C_1v60
+     - ss 2.974 to 4.037 ns, skew 1.063 ns; tt 1.639 to 2.236 ns, skew 0.597 ns; ff
+       1.064 to 1.450 ns, skew 0.386 ns
+   * - scan shift through the eight chains (``scripts/run_scan_shift.sh build/run12 final``)
+     - pass
+     - 7 chains of 705 or 706 flops on ``clk_dsp``, 131 flops on ``clk_reg``
+   * - floorplan and four-state reset
+     - pass
+     - in CI on the same scripts and placement
+
+The clock tree met its limits on placement estimates (2.746 to 2.978 ns at ss). Routed,
+the latest sinks arrive about 1.1 ns later. Which leaf nets cause it was not traced.

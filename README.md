@@ -14,9 +14,10 @@ The routed GDS of run 07 is drawn in `runs/xpic_tx_routed.png` (`make picture-ro
 **Status: not signed off.** Run 07 takes the frozen RTL through synthesis, scan, the
 clock tree, global and detailed routing on met1 to met4 and the GDS, and sign-off has run
 every check on it in both modes. The function, logic (but the check against the RTL),
-placement, grid, power and drop checks pass. Routing leaves 17,912 markers, 814 nets
-break the antenna rule, and the routed nets were not repaired for timing, so setup misses
-by 22.8 ns at the slow corner. Every miss is listed with its figure in `signoff/pending`
+placement, grid, power and drop checks pass. Routing leaves 17,912 markers, which LVS sees as
+1,083 shorts, 814 nets break the antenna rule, the routed clock tree misses its insertion
+and skew limits at the slow corner, and the routed nets were not repaired for timing, so
+setup misses by 22.8 ns there. Every miss is listed with its figure in `signoff/pending`
 and `runs/r07_first_pass.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 1a6d21f (its last change is 62f0553). The standard-cell area is
@@ -37,16 +38,16 @@ needs a reason from a report, a review or a failing test.
 | cells | about 40,000 estimated | 44,111 after synthesis at one tap, 399,384 um² | run 06 |
 | starting utilization | 44% | 43.9% | run 07 |
 | outline | 3:2 | core 2078.74 x 1387.20 um, fixed at RTL freeze | run 07 |
-| clk_dsp insertion at ss_100C_1v60 | at most 3.5 ns | 2.746 to 2.978 ns, placement estimate | run 07 |
-| clk_dsp skew at every corner | within 0.6 ns | 0.232 ns at ss, 0.159 at tt, 0.122 at ff, placement estimate | run 07 |
+| clk_dsp insertion at ss_100C_1v60 | at most 3.5 ns | 2.746 to 2.978 ns on placement estimates, 2.974 to 4.037 ns routed | run 07 |
+| clk_dsp skew at every corner | within 0.6 ns | routed: 1.063 ns at ss, 0.597 at tt, 0.386 at ff (0.232, 0.159 and 0.122 on placement estimates) | run 07 |
 | global routing on met1 to met4 | no overflow | 721 overflowing gcells after 30 iterations | run 07 |
 | detailed routing on met1 to met4 | clean | 17,912 markers after two passes, 814 antenna nets | run 07 |
 | timing after routing | no negative slack | setup -22.8 ns, hold -0.177 ns at ss_100C_1v60, not repaired | run 07 |
-| DRC and LVS | clean | the decks were still running when this was written | run 07 |
+| DRC and LVS | clean | LVS: 1,083 shorts and 49 wires touching SRAM metal; DRC was still running when this was written | run 07 |
 | power on the workload | | 109.4 mW, 54.3 mW of it the SRAMs' assumed 3 mW each and their Liberty | run 07 |
 | static IR drop | within 3% per rail | 0.30% (5.4 mV), met5 straps fed at their west and east ends | run 07 |
 | testbench, coverage, mutants | sign-off bars | pass: lines 100%, branches 99.7%, mutants 30 of 30 and 19 of 20 caught | `make function` |
-| scan chains | eight, seven on clk_dsp | 7 x 705 or 706 flops and 131 on clk_reg, shift simulated on the placed netlist | run 07, CI |
+| scan chains | eight, seven on clk_dsp | 7 x 705 or 706 flops and 131 on clk_reg, shift simulated on the final netlist | run 07, CI |
 
 ## Using the repository
 
