@@ -159,8 +159,8 @@ except ``coverage`` and ``mutants`` (passed by ``make function`` on the same RTL
 The setup, slew and capacitance misses most likely come from nets that detour round the
 macros after routing and were never buffered for it, since the same database reads
 -0.039 ns on placement estimates and the worst path runs through a pin with 16 ns of
-slew. This was reasoned from the figures, not traced net by net. They need the repair on
-routed parasitics that ``flow/repair.tcl`` is written for but that was not run. The
+slew. This was reasoned from the figures, not traced net by net. They need a repair on
+routed parasitics, which the flow does not have yet. The
 worst hold miss is a short path into the scan input of a capture pin register.
 
 Own checks
