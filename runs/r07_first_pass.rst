@@ -119,8 +119,9 @@ except ``coverage`` and ``mutants`` (passed by ``make function`` on the same RTL
      - pass
      - gatesim 20 of 20 runs on the synthesized and the final netlist
    * - rtl
-     - running
-     - on the trial database it failed (``signoff/pending``)
+     - fail
+     - 2 registers differ, 136 unmatched and 926 undecided of 5,184, as on the trial
+       database
    * - placement, macros, grid
      - pass
      - 46,739 cells, 476,954 um² of cells
@@ -153,8 +154,9 @@ except ``coverage`` and ``mutants`` (passed by ``make function`` on the same RTL
      - 1,083 shorts, the routing shorts above; 49 places where a wire touches the inner
        met1 or met2 of an SRAM
    * - drc
-     - running
-     - not finished when this record was written
+     - fail
+     - 11,153 markers of the kit's deck: 7,380 m1.2, 1,458 m2.2, 1,153 m3.2, 509 ct.2,
+       457 m1.7 and the rest; the SRAMs are black boxes to it
 
 The setup, slew and capacitance misses most likely come from nets that detour round the
 macros after routing and were never buffered for it, since the same database reads

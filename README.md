@@ -43,7 +43,7 @@ needs a reason from a report, a review or a failing test.
 | global routing on met1 to met4 | no overflow | 721 overflowing gcells after 30 iterations | run 07 |
 | detailed routing on met1 to met4 | clean | 17,912 markers after two passes, 814 antenna nets | run 07 |
 | timing after routing | no negative slack | setup -22.8 ns, hold -0.177 ns at ss_100C_1v60, not repaired | run 07 |
-| DRC and LVS | clean | LVS: 1,083 shorts and 49 wires touching SRAM metal; DRC was still running when this was written | run 07 |
+| DRC and LVS | clean | DRC: 11,153 markers; LVS: 1,083 shorts and 49 wires touching SRAM metal | run 07 |
 | power on the workload | | 109.4 mW, 54.3 mW of it the SRAMs' assumed 3 mW each and their Liberty | run 07 |
 | static IR drop | within 3% per rail | 0.30% (5.4 mV), met5 straps fed at their west and east ends | run 07 |
 | testbench, coverage, mutants | sign-off bars | pass: lines 100%, branches 99.7%, mutants 30 of 30 and 19 of 20 caught | `make function` |
