@@ -102,7 +102,7 @@ Sign-off
 
 The sign-off command was run on this database in five groups at once, each with its own
 output folder (``signoff run signoff/xpic_tx.toml -D build=build/run12 --only ...``),
-because the session had no time left for one run after the other. Every check was run
+so that the slowest group set the time. Every check was run
 except ``coverage`` and ``mutants`` (passed by ``make function`` on the same RTL),
 ``record``, ``rebuilt``, ``levels`` and ``faults``.
 

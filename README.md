@@ -13,7 +13,8 @@ The routed GDS of run 07 is drawn in `runs/xpic_tx_routed.png` (`make picture-ro
 
 **Status: not signed off.** Run 07 takes the frozen RTL through synthesis, scan, the
 clock tree, global and detailed routing on met1 to met4 and the GDS, and sign-off has run
-every check on it in both modes. The function, logic (but the check against the RTL),
+its checks on it in both modes, in groups (coverage and mutants by `make function`;
+record, rebuilt, levels and faults not run). The function, logic (but the check against the RTL),
 placement, grid, power and drop checks pass. Routing leaves 17,912 markers, which LVS sees as
 1,083 shorts, 814 nets break the antenna rule, the routed clock tree misses its insertion
 and skew limits at the slow corner, and the routed nets were not repaired for timing, so
