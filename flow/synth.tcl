@@ -15,15 +15,38 @@ read_slang --top $design {*}$parameters --ignore-assertions {*}[lsort [glob $rtl
 setattr -unset init
 hierarchy -check -top $design
 
-# Run the generic script flat, with adder trees for the multiply-accumulates
-synth -top $design -flatten -booth -arith_tree -noabc -run :fine
-synth -top $design -flatten -booth -arith_tree -noabc -run fine:check
+# Run the generic script flat, with adder trees for the multiply-accumulates. Its steps are
+# spelled out so that every register of the RTL keeps its name. With -keepdc a register without
+# reset is never merged or tied to a constant, because it holds an unknown value until its first
+# clock, and the memory pass neither widens an array nor moves a register into a read port.
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+arith_tree
+share
+opt -keepdc
+memory -nomap -nowiden -nordff
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
 chformal -remove
 delete t:\$print
 
 # Name registers after the signals they drive
 yosys rename -wire
-opt -purge
+opt -purge -keepdc
 
 # Map latches and flops
 techmap -map $platform_dir/cells_latch_hd.v
