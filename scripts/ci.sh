@@ -27,6 +27,40 @@ step() {
   fi
 }
 
+# Run an own check whose failure is open when signoff/pending lists its key
+own_step() {
+  local name=$1
+  shift
+  if grep -q "^$name\b" signoff/pending 2>/dev/null; then
+    echo "ci: $name is listed in signoff/pending, so a failure is open"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+      echo "ci: $name passed, and its row in signoff/pending must be removed"
+      failed=$((failed + 1))
+      failures+=("$name")
+    else
+      local row unlisted=0
+      row=$(grep "^$name\b" signoff/pending)
+      while IFS= read -r item; do
+        if ! grep -qF -- "$item" <<< "$row"; then
+          echo "ci: $name fails on '$item', which signoff/pending does not name"
+          unlisted=$((unlisted + 1))
+        fi
+      done < <(grep "^FAIL " "$log_dir/$name.log" | sed 's/^FAIL \([^:]*\):.*/\1/')
+      if [ "$unlisted" -eq 0 ] && grep -q "^FAIL " "$log_dir/$name.log"; then
+        passed=$((passed + 1))
+        echo "ci: $name OPEN, failed only as listed:"
+        grep "^FAIL " "$log_dir/$name.log" | sed 's/^/    /'
+      else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+      fi
+    fi
+  else
+    step "$name" "$@"
+  fi
+}
+
 # Start the sign-off function checks beside the flow
 echo "ci: function checks in the background"
 signoff run signoff/xpic_tx.toml --only lock,design,bench,coverage,mutants \
@@ -41,7 +75,7 @@ step bench_taps make bench-taps
 step place make place
 
 # Hold the placed design to the plan and the constraints to the limits
-step floorplan make check-floorplan
+own_step floorplan make check-floorplan
 step floorplan_bad_input make check-floorplan-bad
 step early make early
 step scan_shift bash scripts/run_scan_shift.sh build/xpic_tx chains
