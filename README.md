@@ -9,46 +9,51 @@ and OpenROAD Tcl flow.
 
 ![Placed xpic_tx: the macro ring, the datapath in the centre and the engine in the vertical channels](runs/xpic_tx_placed.png)
 
-The routed GDS of run 07 is drawn in `runs/xpic_tx_routed.png` (`make picture-routed`).
+The routed GDS of run 09 is drawn in `runs/xpic_tx_routed.png` (`make picture-routed`).
 
-**Status: not signed off.** Run 07 takes the frozen RTL through synthesis, scan, the
-clock tree, global and detailed routing on met1 to met4 and the GDS, and sign-off has run
-its checks on it in both modes, in groups (coverage and mutants by `make function`;
-record, rebuilt, levels and faults not run). The function, logic (but the check against the RTL),
-placement, grid, power and drop checks pass. Routing leaves 17,912 markers, which LVS sees as
-1,083 shorts, 814 nets break the antenna rule, the routed clock tree misses its insertion
-and skew limits at the slow corner, and the routed nets were not repaired for timing, so
-setup misses by 22.8 ns there. Every miss is listed with its figure in `signoff/pending`
-and `runs/r07_first_pass.rst`.
+**Status: not signed off.** Run 09 is the first whole pass: `make signoff` takes the
+frozen RTL through synthesis, scan, the clock tree, global and detailed routing on met1 to
+met4 and the GDS, and then runs the whole sign-off in both modes and the own checks. The
+sign-off ends OPEN. The function, logic (the check against the RTL included), placement,
+grid, power and drop checks pass. The centre between the macros holds 64 to 74% of its rows
+in cells, and two passes of detailed routing leave 18,005 markers, which LVS sees as 1,123
+shorts. 821 nets break the antenna rule, the routed clock tree misses its insertion and
+skew limits at the slow corner, and the routed nets are not repaired for timing, so setup
+misses by 36 ns there. One vertical channel holds 60.4% of its rows in cells against the
+plan's 60%, which the floorplan check reports in CI as an open item. Every miss is listed with its figure in `signoff/pending` and
+`runs/r09_whole_signoff.rst`, and the trials of `runs/r08_names_and_routing_trials.rst`
+say why the route is not clean yet.
 
-**RTL freeze.** The RTL is frozen at commit 1a6d21f (its last change is 62f0553). The standard-cell area is
+**RTL freeze.** The RTL is frozen at commit 1a6d21f (its last change is 62f0553). The standard-cell area was
 399,384 um² after synthesis and 431,092 um² with every flop at its scan twin's area, and
 44% starting utilization at 3:2 gives a core of 2078.74 x 1387.20 um (die 2103.58 x
 1414.40 um), which `core_size` in `flow/settings.tcl` now fixes. From here an RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. Synthesis now keeps every
+register's name (run 08), which gives 402,204 um² and 434,651 um² with scan, 44.2% of the
+same core.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp period at ss_100C_1v60 | 12.5 ns | after the clock tree, placement estimates: worst setup slack -0.037 ns, total -0.1 ns | run 07 |
-| hold at ss and ff | 0 ns or better | after the clock tree, placement estimates: +0.050 ns | run 07 |
+| clk_dsp period at ss_100C_1v60 | 12.5 ns | after the clock tree, placement estimates: worst setup slack -0.377 ns, total -1.3 ns | run 09 |
+| hold at ss and ff | 0 ns or better | after the clock tree, placement estimates: +0.051 ns | run 09 |
 | latency, modulator to DAC | at most 12 cycles | 10 cycles | testbench, workload |
 | throughput | one sample per polarization per cycle | 1,000 samples per 1,000 cycles | testbench, workload |
 | adaptation pass | 512 x (TAPS + 1) cycles plus at most 16 | 1,039 at one tap (tail 15) | testbench, workload |
-| cells | about 40,000 estimated | 44,111 after synthesis at one tap, 399,384 um² | run 06 |
-| starting utilization | 44% | 43.9% | run 07 |
+| cells | about 40,000 estimated | 44,187 after synthesis at one tap, 402,204 um² | run 09 |
+| starting utilization | 44% | 43.9% at RTL freeze, 44.2% with the names kept | runs 07, 09 |
 | outline | 3:2 | core 2078.74 x 1387.20 um, fixed at RTL freeze | run 07 |
-| clk_dsp insertion at ss_100C_1v60 | at most 3.5 ns | 2.746 to 2.978 ns on placement estimates, 2.974 to 4.037 ns routed | run 07 |
-| clk_dsp skew at every corner | within 0.6 ns | routed: 1.063 ns at ss, 0.597 at tt, 0.386 at ff (0.232, 0.159 and 0.122 on placement estimates) | run 07 |
-| global routing on met1 to met4 | no overflow | 721 overflowing gcells after 30 iterations | run 07 |
-| detailed routing on met1 to met4 | clean | 17,912 markers after two passes, 814 antenna nets | run 07 |
-| timing after routing | no negative slack | setup -22.8 ns, hold -0.177 ns at ss_100C_1v60, not repaired | run 07 |
-| DRC and LVS | clean | DRC: 11,153 markers; LVS: 1,083 shorts and 49 wires touching SRAM metal | run 07 |
-| power on the workload | | 109.4 mW, 54.3 mW of it the SRAMs' assumed 3 mW each and their Liberty | run 07 |
-| static IR drop | within 3% per rail | 0.30% (5.4 mV), met5 straps fed at their west and east ends | run 07 |
-| testbench, coverage, mutants | sign-off bars | pass: lines 100%, branches 99.7%, mutants 30 of 30 and 19 of 20 caught | `make function` |
-| scan chains | eight, seven on clk_dsp | 7 x 705 or 706 flops and 131 on clk_reg, shift simulated on the final netlist | run 07, CI |
+| clk_dsp insertion at ss_100C_1v60 | at most 3.5 ns | 2.672 to 2.938 ns on placement estimates, 3.213 to 4.196 ns routed | run 09 |
+| clk_dsp skew at every corner | within 0.6 ns | routed: 0.982 ns at ss, 0.556 at tt, 0.325 at ff (0.266, 0.147 and 0.114 on placement estimates) | run 09 |
+| global routing on met1 to met4 | no overflow | 3,523 overflowing gcells after 30 iterations | run 09 |
+| detailed routing on met1 to met4 | clean | 18,005 markers after two passes, 821 antenna nets | run 09 |
+| timing after routing | no negative slack | setup -35.98 ns, hold -0.236 ns at ss_100C_1v60, not repaired | run 09 |
+| DRC and LVS | clean | DRC: 11,934 markers; LVS: 1,123 shorts and 6,240 wires over SRAM metal | run 09 |
+| power on the workload | | 112.5 mW, 54.3 mW of it the SRAMs' assumed 3 mW each and their Liberty | run 09 |
+| static IR drop | within 3% per rail | 0.31% (5.5 mV), met5 straps fed at their west and east ends | run 09 |
+| testbench, coverage, mutants | sign-off bars | pass: lines 100%, branches 99.7%, mutants 30 of 30 and 19 of 20 caught | run 09 |
+| scan chains | eight, seven on clk_dsp | 7 x 722 or 723 flops and 131 on clk_reg, shift simulated on the final netlist | run 09, CI |
 
 ## Using the repository
 
