@@ -19,9 +19,12 @@ set congestion [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
 global_route -congestion_iterations $route_congestion_iterations {*}$congestion \
   -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
-# Antenna repair is left out: in the congested grid it rerouted 15,942 nets after placing
-# 3,094 diodes and had not finished after 40 minutes. The routed design's antennas are
-# judged by sign-off.
+# Repair antennas with jumpers and diodes. Rerouting the changed nets with 30 congestion
+# iterations each did not finish in 40 minutes, and with none the repair takes minutes.
+step "repair_antennas"
+grt::set_congestion_iterations 0
+repair_antennas $diode_master -iterations 5 -ratio_margin 30 -allow_congestion
+global_connect
 
 # Report the estimated timing in both modes, worst over the loaded corners
 estimate_parasitics -global_routing
