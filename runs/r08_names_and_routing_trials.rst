@@ -121,6 +121,8 @@ looked clean:
      - 33 min, 7
 
 Both leave the markers spread over the whole centre and the vertical channels, 300 to 650
-per 100 um square, and mostly on met1 (spacing and shorts). A 17% gain does not bring the
-route within reach, so the density of the centre decides, as the first table of this
-section says.
+per 100 um square, and mostly on met1 (spacing and shorts). The second pass widens the gap:
+46,910 markers on the route with more held back, against 66,815 (run 07) and 67,420 (run
+09) on the other, and the third leaves 42,300. That trial was stopped there, at six
+threads beside other runs and about 40 minutes a pass, so whether later passes reach a
+clean route at this density was not seen.

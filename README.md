@@ -11,17 +11,18 @@ and OpenROAD Tcl flow.
 
 The routed GDS of run 09 is drawn in `runs/xpic_tx_routed.png` (`make picture-routed`).
 
-**Status: not signed off.** Run 09 is the first whole pass: `make signoff` takes the
-frozen RTL through synthesis, scan, the clock tree, global and detailed routing on met1 to
-met4 and the GDS, and then runs the whole sign-off in both modes and the own checks. The
-sign-off ends OPEN. The function, logic (the check against the RTL included), placement,
-grid, power and drop checks pass. The centre between the macros holds 64 to 74% of its rows
-in cells, and two passes of detailed routing leave 18,005 markers, which LVS sees as 1,123
-shorts. 821 nets break the antenna rule, the routed clock tree misses its insertion and
-skew limits at the slow corner, and the routed nets are not repaired for timing, so setup
-misses by 36 ns there. One vertical channel holds 60.4% of its rows in cells against the
-plan's 60%, which the floorplan check reports in CI as an open item. Every miss is listed with its figure in `signoff/pending` and
-`runs/r09_whole_signoff.rst`, and the trials of `runs/r08_names_and_routing_trials.rst`
+**Status: not signed off.** Runs 09 and 10 are whole passes: `make signoff` takes the
+frozen RTL through synthesis, scan, the clock tree, global routing with antenna repair
+(run 10), detailed routing on met1 to met4 and the GDS, and then runs the whole sign-off in
+both modes and the own checks. The sign-off ends OPEN. The function, logic (the check
+against the RTL included), placement, grid, power and drop checks pass. The centre between
+the macros holds 64 to 74% of its rows in cells, and two passes of detailed routing leave
+18,416 markers, which LVS sees as 1,149 shorts. 170 nets still break the antenna rule, the
+routed clock tree misses its insertion and skew limits, and the routed nets are not
+repaired for timing, so setup misses by 17.75 ns at the slow corner. One vertical channel
+holds 60.4% of its rows in cells against the plan's 60%, which the floorplan check reports
+in CI as an open item. Every miss is listed with its figure in `signoff/pending` and
+`runs/r10_antenna_repair.rst`, and the trials of `runs/r08_names_and_routing_trials.rst`
 say why the route is not clean yet.
 
 **RTL freeze.** The RTL is frozen at commit 1a6d21f (its last change is 62f0553). The standard-cell area was
@@ -44,14 +45,14 @@ same core.
 | cells | about 40,000 estimated | 44,187 after synthesis at one tap, 402,204 um² | run 09 |
 | starting utilization | 44% | 43.9% at RTL freeze, 44.2% with the names kept | runs 07, 09 |
 | outline | 3:2 | core 2078.74 x 1387.20 um, fixed at RTL freeze | run 07 |
-| clk_dsp insertion at ss_100C_1v60 | at most 3.5 ns | 2.672 to 2.938 ns on placement estimates, 3.213 to 4.196 ns routed | run 09 |
-| clk_dsp skew at every corner | within 0.6 ns | routed: 0.982 ns at ss, 0.556 at tt, 0.325 at ff (0.266, 0.147 and 0.114 on placement estimates) | run 09 |
+| clk_dsp insertion at ss_100C_1v60 | at most 3.5 ns | 2.672 to 2.938 ns on placement estimates, 3.115 to 4.752 ns routed | runs 09, 10 |
+| clk_dsp skew at every corner | within 0.6 ns | routed: 1.637 ns at ss, 0.967 at tt, 0.579 at ff (0.266, 0.147 and 0.114 on placement estimates) | runs 09, 10 |
 | global routing on met1 to met4 | no overflow | 3,523 overflowing gcells after 30 iterations | run 09 |
-| detailed routing on met1 to met4 | clean | 18,005 markers after two passes, 821 antenna nets | run 09 |
-| timing after routing | no negative slack | setup -35.98 ns, hold -0.236 ns at ss_100C_1v60, not repaired | run 09 |
-| DRC and LVS | clean | DRC: 11,934 markers; LVS: 1,123 shorts and 6,240 wires over SRAM metal | run 09 |
-| power on the workload | | 112.5 mW, 54.3 mW of it the SRAMs' assumed 3 mW each and their Liberty | run 09 |
-| static IR drop | within 3% per rail | 0.31% (5.5 mV), met5 straps fed at their west and east ends | run 09 |
+| detailed routing on met1 to met4 | clean | 18,416 markers after two passes, 170 antenna nets after repair (821 without) | runs 09, 10 |
+| timing after routing | no negative slack | setup -17.75 ns, hold -0.672 ns at ss_100C_1v60, not repaired | run 10 |
+| DRC and LVS | clean | DRC: 14,735 markers; LVS: 1,149 shorts and 4,701 wires over SRAM metal | run 10 |
+| power on the workload | | 113.0 mW, 54.3 mW of it the SRAMs' assumed 3 mW each and their Liberty | run 10 |
+| static IR drop | within 3% per rail | 0.31% (5.5 mV), met5 straps fed at their west and east ends | run 10 |
 | testbench, coverage, mutants | sign-off bars | pass: lines 100%, branches 99.7%, mutants 30 of 30 and 19 of 20 caught | run 09 |
 | scan chains | eight, seven on clk_dsp | 7 x 722 or 723 flops and 131 on clk_reg, shift simulated on the final netlist | run 09, CI |
 
