@@ -336,13 +336,17 @@ Findings left open
        which enters reset with the flag high (seen on a copy with the mutant), and reads
        STATUS first after release. The mutant survives.
    * - aborted table pass with register reads of the captures
-     - The specification writes the pair in flight whole or not at all. After an abort
-       during the capture reads, ``engine_reset`` finds tables that match no whole number
-       of pairs of the model. The RTL writes all four tables in one cycle, so the cause
-       lies elsewhere (in the carried feedback word or in the testbench's model), and it is
-       not found yet.
-     - ``make bench-taps``: fails at two taps with the default seed, and at one tap with
-       seeds 2, 3 and 7 to 12. Listed in ``signoff/pending``; the sign-off bench runs pass.
+     - The specification writes the pair in flight whole or not at all, and the RTL does.
+       The miss was in the testbench. It wrote a capture word just after the abort and put
+       it into its capture model before replaying the aborted pass, so the replay used a
+       word that the pass never read. The model is now updated after the check. The check
+       still assumes that the capture model holds what the pass read, so a test that writes
+       a capture word between a pass and its check must do the same.
+     - At two taps (default seed) the abort came at pair 202, the tables held pairs 0 to 196
+       whole, and the word written afterwards was word 122 of the vertical reference. The
+       best replay before the change was 197 pairs with 6 words wrong, all in entries that
+       pairs 122 to 124 update. After it, ``engine_reset`` passes with seeds 1 to 12 at one,
+       two and three taps, and ``make bench-taps`` passes.
    * - same-cycle write and read of one word
      - The kit's SRAM model returns the old word when one port writes and the other reads
        the same address in one cycle, where the macro's result is undefined, so the tables'

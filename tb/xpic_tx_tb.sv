@@ -3101,18 +3101,20 @@ module xpic_tx_tb;
       w = $urandom;
       reg_write(CAPTURES + 12'(512 * c + i), w);
       expect_read(CAPTURES + 12'(512 * c + i), {8'h0, w[23:0]}, "capture word written just after an abort");
-      case (c)
-        0: capture.ref_h[i] = w[23:0];
-        1: capture.ref_v[i] = w[23:0];
-        2: capture.fb_h[i] = w[23:0];
-        default: capture.fb_v[i] = w[23:0];
-      endcase
       expect_read(PASS_COUNT, pass_count, "PASS_COUNT after an aborted pass");
       expect_read(BUSY_CYCLES, last_busy, "BUSY_CYCLES after an aborted pass");
       if (table_kind)
         check_partial_pass(start_tables, "table pass aborted while it read the captures");
       else
         check_taps("taps after an aborted tap pass");
+
+      // Update the capture model only now, because the aborted pass read the old word.
+      case (c)
+        0: capture.ref_h[i] = w[23:0];
+        1: capture.ref_v[i] = w[23:0];
+        2: capture.fb_h[i] = w[23:0];
+        default: capture.fb_v[i] = w[23:0];
+      endcase
       capture.valid = 1'b0;
       run_pass(table_kind, "pass on the capture of an aborted pass");
       allow_h = entries(8, 15);

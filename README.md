@@ -59,7 +59,7 @@ names another run.
 | power on the workload | | 94.1 mW, with the SRAMs' assumed 3 mW each | 11b | estimate |
 | static IR drop | within 3% per rail | 0.31% VDD, 0.33% VSS | 11b | met |
 | testbench, coverage, mutants | sign-off bars | pass; mutant 93 survives, listed in the design review | 11b | met |
-| testbench at two and three taps | every test | `engine_reset` fails at two taps (aborted table pass) | CI | open |
+| testbench at one, two and three taps | every test | every run passes (`make bench-taps`) | CI | met |
 | scan chains | eight, seven on clk_dsp | 7 x 696 or 697 flops and 131 on clk_reg, shift simulated on the final netlist | 11b | met |
 | floorplan check | the plan's budgets | nine items miss (`signoff/pending`) | 11b | open |
 
