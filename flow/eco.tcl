@@ -1,5 +1,6 @@
 # Index rounding ECO of xpic_tx
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] wires.tcl]
 set base_dir [file normalize $::env(BASE_BUILD_DIR)]
 read_db $base_dir/final.odb
 read_corner_libs [lmap {corner lib rc} $corners { set corner }]
@@ -259,6 +260,7 @@ proc violating_pins {file} {
 # Run the detailed router's first passes. The markers of its last run are dropped first,
 # because it reads them back from the database and reports them again with its own.
 proc detailed_passes {} {
+  split_wires
   set category [$::block findMarkerCategory DRC]
   if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
   detailed_route -output_drc $::report_dir/eco_route_drc.rpt -droute_end_iter $::eco_route_iterations -verbose 1

@@ -35,7 +35,7 @@ flow_inputs_report := flow/report.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/p
 flow_inputs_cts := flow/cts.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/placed.odb
 flow_inputs_grouted := flow/groute.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/cts.odb
 flow_inputs_routed := flow/route.tcl $(flow_common) $(FLOW_BUILD)/grouted.odb
-flow_inputs_repaired := flow/postroute.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/routed.odb
+flow_inputs_repaired := flow/postroute.tcl flow/wires.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/routed.odb
 flow_inputs_final := flow/finish.tcl flow/stream.py $(flow_common) $(FLOW_BUILD)/kit/xpic_tx.lyt $(FLOW_BUILD)/repaired.odb
 
 .PHONY: synth floorplan place place-report cts groute route repair finish check-floorplan check-floorplan-bad flow-force
@@ -202,7 +202,7 @@ ECO_BUILD ?= build/xpic_tx_eco
 eco_patch := eco/xpic_index_round.patch
 eco_sources := design.json scripts/run_bench.sh scripts/run_reset_x.sh $(wildcard rtl/*.sv model/*.sv tb/*.sv)
 eco_env := FLOW_THREADS=$(FLOW_THREADS) BUILD_DIR=$(ECO_BUILD) BASE_BUILD_DIR=$(FLOW_BUILD)
-flow_inputs_eco := flow/eco.tcl flow/stream.py $(flow_common) $(flow_sdc) $(FLOW_BUILD)/final.odb $(ECO_BUILD)/kit/xpic_tx.lyt
+flow_inputs_eco := flow/eco.tcl flow/wires.tcl flow/stream.py $(flow_common) $(flow_sdc) $(FLOW_BUILD)/final.odb $(ECO_BUILD)/kit/xpic_tx.lyt
 
 .PHONY: eco eco-sources eco-synth eco-stage eco-bench check-eco
 

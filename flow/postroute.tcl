@@ -1,5 +1,6 @@
 # Repair after routing of xpic_tx
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] wires.tcl]
 read_stage routed
 read_corner_libs [lmap {corner lib rc} $corners { set corner }]
 set_wire_parasitics
@@ -106,6 +107,7 @@ if {$routed_markers < 5000} {
   step "detailed_route"
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
   set route_args [list -output_drc $report_dir/postroute_drc.rpt -verbose 1]
+  split_wires
   detailed_route {*}$route_args
   set diode_master sky130_fd_sc_hd__diode_2
   for {set round 1} {$round <= 3} {incr round} {
@@ -114,6 +116,7 @@ if {$routed_markers < 5000} {
     if {$violations == 0} break
     repair_antennas $diode_master -iterations 1
     global_connect
+    split_wires
     detailed_route {*}$route_args
   }
 }

@@ -1,0 +1,88 @@
+# Wire rewriting for the detailed router
+
+# Write every signal wire again as one path per segment and one per via, each with its layer
+# named. The detailed router reads a stored path with its own layer tracking, which takes a
+# segment after a via back down the wrong layer and runs a turn onto a point with an extension
+# into one diagonal segment, so a wire that it wrote itself comes back shorted to its
+# neighbours. A wire with patches (RECT) is kept as it is, because Tcl cannot read the
+# offsets of a patch.
+proc split_wires {} {
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  set written 0
+  set patched 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+
+    # Decode the wire into segments, vias and pin connections
+    $decoder begin $wire
+    set items {}
+    set layer ""
+    set last {}
+    set rule ""
+    set has_patch 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op <= 3} {
+        set layer [$decoder getLayer]
+        set type [$decoder getWireType]
+        set rule ""
+        set last {}
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [expr {$op == $odb::dbWireDecoder_POINT ? [concat [lrange [$decoder getPoint] 0 1] {{}}] : [lrange [$decoder getPoint_ext] 0 2]}]
+        if {[llength $last] && [lrange $last 0 1] ne [lrange $point 0 1]} { lappend items [list segment $layer $last $point $rule] }
+        set last $point
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        lappend items [list [expr {$op == $odb::dbWireDecoder_TECH_VIA ? "tech_via" : "via"}] $layer $last $via $rule]
+        set layer [expr {$layer eq [$via getTopLayer] ? [$via getBottomLayer] : [$via getTopLayer]}]
+        if {$rule ne ""} { set rule [[$rule getNonDefaultRule] getLayerRule $layer] }
+        set last [list {*}[lrange $last 0 1] {}]
+      } elseif {$op == $odb::dbWireDecoder_ITERM} {
+        lappend items [list iterm $layer $last [$decoder getITerm] $rule]
+      } elseif {$op == $odb::dbWireDecoder_BTERM} {
+        lappend items [list bterm $layer $last [$decoder getBTerm] $rule]
+      } elseif {$op == $odb::dbWireDecoder_RECT} {
+        set has_patch 1
+      } elseif {$op == $odb::dbWireDecoder_RULE} {
+        set rule [$decoder getRule]
+      }
+    }
+
+    if {$has_patch} {
+      incr patched
+      continue
+    }
+
+    # Encode each item as a path of its own
+    $encoder begin $wire
+    set at {}
+    foreach item $items {
+      lassign $item kind layer point object rule
+      set path [list $layer $type {*}[expr {$rule eq "" ? {} : [list $rule]}]]
+      lassign $point x y extension
+      if {$kind eq "segment"} {
+        lassign $object x2 y2 extension2
+        $encoder newPath {*}$path
+        if {$extension eq ""} { $encoder addPoint $x $y } else { $encoder addPoint $x $y $extension }
+        if {$extension2 eq ""} { $encoder addPoint $x2 $y2 } else { $encoder addPoint $x2 $y2 $extension2 }
+        set at [list $x2 $y2]
+        continue
+      }
+      if {$at ne [list $x $y] || $kind in {tech_via via}} {
+        $encoder newPath {*}$path
+        $encoder addPoint $x $y
+        set at [list $x $y]
+      }
+      switch $kind {
+        tech_via { $encoder addTechVia $object }
+        via { $encoder addVia $object }
+        iterm { $encoder addITerm $object }
+        bterm { $encoder addBTerm $object }
+      }
+    }
+    $encoder end
+    incr written
+  }
+  puts "wires: $written wires written again with one segment or via a path, $patched with patches kept"
+}
