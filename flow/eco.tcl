@@ -22,6 +22,18 @@ set fill_margin 30
 set eco_route_iterations 2
 set clash_rounds 2
 
+# Clear clashes only on a converged base route. On one that stopped at its gate the base nets
+# already sit in markers, and rerouting the neighbours of the changed nets doubled the markers
+# (runs 13b and 13c, 13,451 to 27,153 after one round).
+set base_report $base_dir/reports/route_drc.rpt
+if {![file exists $base_report]} {
+  puts "eco: ERROR no detailed-routing report of the base revision at $base_report"
+  exit 1
+}
+set base_markers [llength [regexp -all -inline -line {^violation type} [exec cat $base_report]]]
+if {$base_markers >= 5000} { set clash_rounds 0 }
+puts "eco: the base route left $base_markers markers, so $clash_rounds clash rounds"
+
 # Output functions of a cell master as Tcl expressions over the array v, empty for a register
 proc cell_functions {master} {
   if {[dict exists $::functions $master]} { return [dict get $::functions $master] }

@@ -5,8 +5,11 @@
 # segment after a via back down the wrong layer and runs a turn onto a point with an extension
 # into one diagonal segment, so a wire that it wrote itself comes back shorted to its
 # neighbours. A wire with patches (RECT) is kept as it is, because Tcl cannot read the
-# offsets of a patch.
+# offsets of a patch. The router reads the whole database only on its first run in a session
+# and keeps its own wires for later runs, so the wires are written again only once.
 proc split_wires {} {
+  if {[info exists ::wires_split]} return
+  set ::wires_split 1
   set decoder [odb::dbWireDecoder]
   set encoder [odb::dbWireEncoder]
   set written 0
