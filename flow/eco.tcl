@@ -784,10 +784,12 @@ foreach net $rerouted {
 }
 puts "eco: [llength $failing] rerouted nets over their antenna ratio, [llength $diodes] diodes added"
 if {[llength $diodes]} {
+  # Clear the fill as far round each diode as round the new cells. A box of 10 by 3 um left
+  # no free site in reach for one of them (run 13d, DPL-0036).
   set boxes {}
   foreach inst $diodes {
     lassign [inst_box $inst] x0 y0 x1 y1
-    lappend boxes [list [expr {$x0 - 10}] [expr {$y0 - 3}] [expr {$x1 + 10}] [expr {$y1 + 3}]]
+    lappend boxes [list [expr {$x0 - $fill_margin}] [expr {$y0 - $fill_margin}] [expr {$x1 + $fill_margin}] [expr {$y1 + $fill_margin}]]
   }
   clear_fill $boxes
   legalize $diodes
