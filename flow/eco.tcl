@@ -156,7 +156,8 @@ proc pattern_of {body} {
 }
 
 # Legalize the given cells alone, with every other cell locked where it stands
-proc legalize {cells} {
+proc legalize {cells {window ""}} {
+  if {$window eq ""} { set window $::eco_window }
   set statuses {}
   foreach inst [$::block getInsts] {
     if {$inst in $cells} continue
@@ -164,11 +165,12 @@ proc legalize {cells} {
     if {[$inst isPlaced]} { $inst setPlacementStatus LOCKED }
   }
   set_placement_padding -masters $::tie_master -left 1 -right 1
-  detailed_placement -max_displacement $::eco_window
+  set failed [catch {detailed_placement -max_displacement $window}]
   set_placement_padding -masters $::tie_master -left 0 -right 0
   dict for {inst status} $statuses {
     $inst setPlacementStatus $status
   }
+  return [expr {!$failed}]
 }
 
 # Take out the fill that overlaps any of the given boxes in um, so that new cells find free sites
@@ -733,7 +735,10 @@ dict for {owner cells} $instance_cells {
 puts "eco: [clear_fill $boxes] fill cells taken out"
 
 step "detailed_placement"
-legalize $eco_cells
+if {![legalize $eco_cells]} {
+  puts "eco: ERROR the new cells found no legal sites within $eco_window um"
+  exit 1
+}
 set farthest 0.0
 foreach inst $eco_cells {
   lassign [dict get $places $inst] px py
@@ -792,7 +797,16 @@ if {[llength $diodes]} {
     lappend boxes [list [expr {$x0 - $fill_margin}] [expr {$y0 - $fill_margin}] [expr {$x1 + $fill_margin}] [expr {$y1 + $fill_margin}]]
   }
   clear_fill $boxes
-  legalize $diodes
+
+  # Try a wider window before giving the diodes up. Without them the nets are still routed
+  # again, and stay over their ratio like the base revision's.
+  set wide [expr {4 * $eco_window}]
+  if {![legalize $diodes] && ![legalize $diodes $wide]} {
+    puts "eco: the [llength $diodes] diodes found no legal sites within $wide um and are taken out"
+    set eco_cells [lmap inst $eco_cells { expr {$inst in $diodes ? [continue] : $inst} }]
+    foreach inst $diodes { odb::dbInst_destroy $inst }
+    set diodes {}
+  }
   filler_placement $fill_masters
   global_connect
   foreach net [nets_over $diodes] {
@@ -803,7 +817,7 @@ if {[llength $diodes]} {
   set rerouted [lsort -unique $rerouted]
 }
 global_route -end_incremental -allow_congestion
-if {[llength $diodes]} {
+if {[llength $failing]} {
   step "detailed_route for the diodes"
   detailed_passes
   clear_clashes
