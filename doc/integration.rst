@@ -381,10 +381,23 @@ hold ``final.odb`` and ``xpic_tx.gds`` like the base revision's::
      - result
    * - cells added
      - 200
-     - to come from the ECO run on the routed database of run 11 (``scripts/count_eco.tcl``)
+     - 153, of which 136 build the rounding and 17 are antenna diodes (run 14)
    * - cells moved
      - 500
-     - to come from the ECO run on the routed database of run 11 (``scripts/count_eco.tcl``)
-   * - setup and hold slack, drop
-     - the base revision's limits
-     - to come from the sign-off run of that ECO revision
+     - none (run 14)
+   * - nets routed again
+     -
+     - 577 (run 14)
+   * - setup slack at ss_100C_1v60
+     - 0 ns
+     - -5.66 ns, against -5.86 ns in the base revision (run 14)
+   * - hold slack
+     - 0 ns
+     - -0.067 ns at tt and -0.049 ns at ff, against -0.048 ns and -0.037 ns (run 14)
+   * - static IR drop
+     - 3%
+     - 0.31% on VDD and 0.33% on VSS, as in the base revision (run 14)
+
+Neither revision is signed off. The ECO revision keeps every open item of the base
+revision, because it keeps the base revision's unconverged route, and ``signoff/pending``
+lists its figures under its own name.

@@ -17,3 +17,21 @@ xpic_tx,setup_slack_ns,-5.86182
 xpic_tx,synth_cells,44514
 xpic_tx,timed_endpoints,24384
 xpic_tx,wire_length_um,2.67262e+06
+xpic_tx_eco,adapt_pass_tail_cycles,15
+xpic_tx_eco,bench_adapt_pass_cycles,1039
+xpic_tx_eco,bench_latency_cycles,10
+xpic_tx_eco,bench_samples_per_kcycle,1000
+xpic_tx_eco,bench_taps,1
+xpic_tx_eco,cell_area_um2,469624
+xpic_tx_eco,core_area_um2,2.88363e+06
+xpic_tx_eco,die_area_um2,2.9753e+06
+xpic_tx_eco,excepted_endpoints,328
+xpic_tx_eco,exceptions,10
+xpic_tx_eco,hold_slack_ns,-0.066812
+xpic_tx_eco,max_delays_ns,10
+xpic_tx_eco,period_ns,12.5
+xpic_tx_eco,power_mw,94.0864
+xpic_tx_eco,setup_slack_ns,-5.66052
+xpic_tx_eco,synth_cells,44741
+xpic_tx_eco,timed_endpoints,24384
+xpic_tx_eco,wire_length_um,2.67786e+06

@@ -11,57 +11,68 @@ and OpenROAD Tcl flow.
 
 The routed GDS of run 11b is drawn in `runs/xpic_tx_routed.png` (`make picture-routed`).
 
-**Status: not signed off.** Run 11b is the last whole pass, by `make signoff` on the
-flow of commit 86b6a15: revision 2 of the floorplan with single-ported captures, global
-routing with no overflow in the centre, five passes of detailed routing, the GDS, the
-whole sign-off in both modes and the own checks. The sign-off ends OPEN with 23 checks
-passing. Function, equivalence, the RTL check, crossings, constraints, placement, macros,
-grid, power and IR drop pass. Detailed routing stopped at its gate with 11,447 markers
-after five passes, because the router cannot realize the met1 that global routing counts
-on at 66% of the centre's rows in cells, so routing, antennas, DRC, LVS, slack, slew and
-the routed clock tree stay open, with no repair after routing. Three attempts at the route
-are recorded in `runs/r11_routability.rst`, and every miss is listed with its figure in
-`signoff/pending`.
+**Release 1.0, not signed off.** Release 1.0 is commit 505446b. Both revisions went
+through `make signoff` in run 14, from a clone of the repository with an empty build
+folder, and `make handoff` built and checked the views of both (`runs/r14_release.rst`).
+Neither revision is signed off. Each ends SIGNOFF OPEN with 22 checks passing, the ECO
+revision with the frozen check in place of the fault check, and every miss is listed with
+its figure in `signoff/pending`.
 
-**ECO revision: not built.** The index-rounding ECO (patch `eco/xpic_index_round.patch`,
-stage `flow/eco.tcl`, configuration `signoff/xpic_tx_eco.toml`) patched the four index
-instances of run 11b with 136 cells in run 12, and then stopped in detailed routing on 67
-non-orthogonal wires of the base's unfinished route (`runs/r12_eco_attempt.rst`). It has no
-database, cell count or sign-off yet, and no release has been made.
+Function, equivalence (the ECO netlist against the patched RTL included), the RTL check,
+crossings, constraints, placement, macros, grid, power, IR drop, gate-level simulation,
+mutants and scan shift pass for both. The ECO revision also passes the frozen check
+against the base revision and its cell count (153 added, none moved). Detailed routing
+of the base revision stopped at its gate with 11,447 markers after five passes, because
+the router cannot realize the met1 that global routing counts on at 66% of the centre's
+rows in cells. So routing, antennas, DRC, LVS, slack, slew and the routed clock tree stay
+open in both revisions, with no repair after routing. The attempts at the route are in
+`runs/r11_routability.rst`, and the ECO's route on the unfinished base in
+`runs/r13_eco_route.rst`.
+
+Run 14's base revision reproduced run 11b figure for figure (`runs/signoff.csv`). It passes
+one check fewer than run 11b because the lock comparison does not apply in a clone.
+
+**Revisions.** The base revision truncates the table index. The ECO revision (patch
+`eco/xpic_index_round.patch`, stage `flow/eco.tcl`, configuration
+`signoff/xpic_tx_eco.toml`) rounds it to nearest and clamps it at entry 255 in the four
+index instances. It is a script on the routed database of the base revision that keeps
+the macros, pins, power grid and clock tree. `doc/integration.rst` says what differs at
+the ports.
 
 **RTL freeze.** The RTL was frozen at commit 1a6d21f. It changed once after the freeze, at
 commit f4362b8, to make the captures single-ported, because the routing reports of runs
 09 and 10 showed the captures' read ports taking pins and tracks that the side channels
 could not give. The core stays at the frozen 2078.74 x 1387.20 um (die 2103.58 x 1414.40
-um), which the locked limits now hold as a goal. The netlist of run 11 has 44,514 cells,
+um), which the locked limits now hold as a goal. The netlist has 44,514 cells,
 399,429 um², and 430,749 um² with every flop at its scan twin's area, 43.8% of the free core.
 
 ## Targets and results
 
-Figures of the base revision come from run 11b (flow of commit 86b6a15), unless the row
-names another run.
+Figures come from run 14 at commit 505446b, unless the row names another run. The
+base revision's figures equal run 11b's.
 
-| target | specification | measured | run | state |
+| target | specification | base revision | ECO revision | state |
 |---|---|---|---|---|
-| clk_dsp period at ss_100C_1v60 | 12.5 ns | setup -5.86 ns on extracted parasitics, 886 of 10,350 endpoints; -0.086 ns after the clock tree on estimates | 11b | open |
-| hold at every corner | 0 ns or better | -0.048 ns at tt, -0.037 ns at ff, 9 endpoints | 11b | open |
-| latency, modulator to DAC | at most 12 cycles | 10 cycles | bench, workload | met |
-| throughput | one sample per polarization per cycle | 1,000 samples per 1,000 cycles | bench, workload | met |
-| adaptation pass | 512 x (TAPS + 1) cycles plus at most 16 | 1,039 at one tap (tail 15) | bench, workload | met |
-| cells | about 40,000 estimated | 44,514 after synthesis, 468,283 um² placed and routed | 11b | recorded |
-| outline | 3:2, die area at most 2,975,304 um² | die 2103.58 x 1414.40 um, 2,975,304 um² | 11b | met |
-| clk_dsp insertion, every corner | at most 3.5 ns | 3.706 ns at ss on extracted parasitics (3.044 ns on placement estimates) | 11b | open |
-| clk_dsp skew, every corner | within 0.6 ns | 0.819 ns at ss, 0.431 at tt, 0.253 at ff | 11b | open |
-| port registers against the mean arrival | the command's window | pass | 11b | met |
-| global routing on met1 to met4 | no overflow | 476 overflowing gcells, none in the centre | 11b | open |
-| detailed routing | clean | 11,447 markers after five passes, stopped at the gate; 826 antenna nets | 11b | open |
-| DRC and LVS | clean | DRC 3,589 markers; LVS 252 shorts, 11 wires at a table's edge | 11b | open |
-| power on the workload | | 94.1 mW, with the SRAMs' assumed 3 mW each | 11b | estimate |
-| static IR drop | within 3% per rail | 0.31% VDD, 0.33% VSS | 11b | met |
-| testbench, coverage, mutants | sign-off bars | pass; mutant 93 survives, listed in the design review | 11b | met |
-| testbench at one, two and three taps | every test | every run passes (`make bench-taps`) | CI | met |
-| scan chains | eight, seven on clk_dsp | 7 x 696 or 697 flops and 131 on clk_reg, shift simulated on the final netlist | 11b | met |
-| floorplan check | the plan's budgets | nine items miss (`signoff/pending`) | 11b | open |
+| clk_dsp period at ss_100C_1v60 | 12.5 ns | setup -5.86 ns on extracted parasitics, 886 of 10,350 endpoints | -5.66 ns, 940 endpoints | open |
+| hold at every corner | 0 ns or better | -0.048 ns at tt, -0.037 ns at ff, 9 endpoints | -0.067 ns at tt, -0.049 ns at ff, 8 endpoints | open |
+| latency, modulator to DAC | at most 12 cycles | 10 cycles | 10 cycles | met |
+| throughput | one sample per polarization per cycle | 1,000 samples per 1,000 cycles | the same | met |
+| adaptation pass | 512 x (TAPS + 1) cycles plus at most 16 | 1,039 at one tap (tail 15) | the same | met |
+| cells | about 40,000 estimated | 44,514 after synthesis, 468,283 um² placed and routed | 153 cells added to the base | recorded |
+| ECO size | at most 200 cells added and 500 moved | | 153 added (136 logic, 17 diodes), none moved, 577 nets routed again | met |
+| outline | 3:2, die area at most 2,975,304 um² | die 2103.58 x 1414.40 um, 2,975,304 um² | the same | met |
+| clk_dsp insertion, every corner | at most 3.5 ns | 3.706 ns at ss on extracted parasitics | 3.740 ns at ss | open |
+| clk_dsp skew, every corner | within 0.6 ns | 0.819 ns at ss, 0.431 at tt, 0.253 at ff | 0.855 ns at ss, 0.447 at tt, 0.263 at ff | open |
+| port registers against the mean arrival | the command's window | pass | pass | met |
+| global routing on met1 to met4 | no overflow | 476 overflowing gcells, none in the centre | the base's route | open |
+| detailed routing | clean | 11,447 markers after five passes, stopped at the gate; 826 antenna nets | 12,732 markers of the router's checker on the base route with 577 nets routed again; 816 antenna nets | open |
+| DRC and LVS | clean | DRC 3,589 markers; LVS 252 shorts, 11 wires at a table's edge | DRC 3,685 markers; LVS 327 shorts, the same 11 wires | open |
+| power on the workload | | 94.1 mW, with the SRAMs' assumed 3 mW each | 94.1 mW | estimate |
+| static IR drop | within 3% per rail | 0.31% VDD, 0.33% VSS | 0.31% VDD, 0.33% VSS | met |
+| testbench, coverage, mutants | sign-off bars | pass; mutant 93 survives, listed in the design review | pass, the same survivor | met |
+| testbench at one, two and three taps | every test | every run passes (`make bench-taps`) | not run on the patched sources | met |
+| scan chains | eight, seven on clk_dsp | 7 x 696 or 697 flops and 131 on clk_reg, shift simulated on the final netlist | the base's chains, shift simulated | met |
+| floorplan check | the plan's budgets | nine items miss (`signoff/pending`), run 11b placement | the base's placement | open |
 
 ## Using the repository
 
