@@ -1154,3 +1154,106 @@ under a wire that it then shorts. The nets that share a marker with a rerouted n
 nets apart, therefore lose their wires too and are routed again, for at most two more
 rounds. A diode then goes beside each gate pin that the antenna check still finds on the
 rerouted nets, and they are routed once more in the same way.
+
+Closure after release 1.0
+-------------------------
+
+Release 1.0 left every routed class open, because no detailed route was carried to its
+end and nothing repaired the netlist between global and detailed routing. The flow now
+works as follows. The figures come from run 14's databases, read again in run 15.
+
+Modes
+~~~~~
+
+Each mode is read alone. OpenSTA adds what ``read_sdc`` reads to what it already holds, so
+shift mode read over the functional constraints kept the functional bound on the reset
+ports. On run 14's clock-tree database at ss, shift mode gives +6.915 ns of setup slack on
+its own constraints and -11.674 ns when read after the functional ones. The flow clears the
+timer between modes and reloads the parasitics. Shift hold is repaired on its own
+constraints in the clock-tree stage and after routing.
+
+Extraction and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts ss with the kit's max rules, tt with the nominal rules and ff with the
+min rules. The flow now extracts each corner with the same rules. The estimates before
+routing scale the platform's layer values to each corner's rules, by the ratio of totals
+over run 14's routed base (47,703 nets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules
+     - Total resistance
+     - Total capacitance
+     - Scale of R and C
+   * - platform
+     - 4.881 Mohm
+     - 549.1 pF
+     - 1, 1
+   * - kit max (ss)
+     - 5.735 Mohm
+     - 574.9 pF
+     - 1.175, 1.047
+   * - kit nominal (tt)
+     - 4.927 Mohm
+     - 524.2 pF
+     - 1.009, 0.955
+   * - kit min (ff)
+     - 4.357 Mohm
+     - 461.2 pF
+     - 0.893, 0.840
+
+With the scaled estimates the clock-tree database of run 14 reads -0.221 ns of setup at ss
+where it read -0.086 ns, and +0.047 ns of hold at ff.
+
+Repair after global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route stage routes the worst 10% of nets by slack first, reports the 20 worst
+paths of each mode, and then repairs slew, capacitance, fanout and setup on global-route
+parasitics with the global router following each edit. Setup repair is bounded to ten
+passes, and new buffers may fill rows to 70% at most. The changed cells alone are
+legalized. The stage reports the slack, slew and capacitance misses of each mode before
+and after the repair in ``reports/grouted_timing.txt``. What it leaves goes to the repair
+after routing.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+The router runs in one call to its own end. A route counts as converged only at zero
+markers, in the routed, post-route and ECO stages alike. The stage runs under a budget of
+150 minutes (``FLOW_ROUTE_BUDGET``). Run 14 spent about 95 minutes of ``make signoff``
+outside the base route, so 150 minutes of route, about 60 minutes of repair and
+incremental routing after it, and the ECO revision fit in six hours. A route stopped by its
+budget leaves the markers of every pass in ``reports/route_drc.rpt-*``. Antenna repair,
+repair after routing and the ECO's clash rounds run only on a converged route.
+
+Detours
+~~~~~~~
+
+Routed length was compared with each net's span on run 14's routed base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Extra wire
+   * - over 1.5 times their span and 100 um longer
+     - 549
+     - 194.2 mm
+   * - over 2 times their span and 100 um longer
+     - 183
+     - 111.5 mm
+   * - over 3 times their span and 100 um longer
+     - 41
+     - 42.7 mm
+   * - with over 50 um of wire in the edge gaps
+     - 198
+     - 69.6 mm in the gaps
+
+The longest detours are the capture write-data nets of the south-west and south-east
+captures (``u_cap_fb_h.din0_q[22]``: 398 um of span, 2,013 um of wire, 1,115 um of it in the
+edge gaps) and the read-data nets of ``u_table_h1``. Total wire is 2.67 m against a span sum
+of 2.21 m. ``scripts/detour_report.tcl`` gives these figures for any routed database.

@@ -21,6 +21,7 @@ proc read_corner_libs {names} {
     if {$corner in $names} { lappend wanted $corner $lib }
   }
   define_corners {*}[dict keys $wanted]
+  set ::loaded_corners [dict keys $wanted]
   foreach {corner lib} $wanted {
     read_liberty -corner $corner $::cell_lib_dir/$lib
     foreach master $::sram_masters {
@@ -29,11 +30,53 @@ proc read_corner_libs {names} {
   }
 }
 
-# Set layer and wire parasitics for estimates
+# Set layer and wire parasitics for estimates. The platform's layer values correlate with its
+# nominal extraction rules; sign-off extracts each corner with the kit's rules, so each loaded
+# corner gets the platform's values scaled to its rules (wire_rc_scale in the settings).
 proc set_wire_parasitics {} {
   source $::platform_dir/setRC.tcl
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met3
+  set layers {}
+  set file [open $::platform_dir/setRC.tcl]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -capacitance (\S+) -resistance (\S+)} $line -> layer cap res]} {
+      lappend layers $layer $res $cap
+    }
+  }
+  close $file
+  if {[llength $layers] != 18} { error "set_wire_parasitics: [expr {[llength $layers] / 3}] layers read from the platform's setRC.tcl, 6 expected" }
+  foreach name $::loaded_corners {
+    set rules [lindex [lsearch -exact -inline -index 0 [corner_table] $name] 2]
+    lassign [dict get $::wire_rc_scale $rules] res_scale cap_scale
+    foreach {layer res cap} $layers {
+      set_layer_rc -corner $name -layer $layer -resistance [expr {$res * $res_scale}] -capacitance [expr {$cap * $cap_scale}]
+    }
+    set_wire_rc -corner $name -signal -layer met2
+    set_wire_rc -corner $name -clock -layer met3
+  }
+}
+
+# The corners as a list of {name Liberty rules}
+proc corner_table {} {
+  return [lmap {corner lib rc} $::corners { list $corner $lib $rc }]
+}
+
+# The kit's extraction rules of a corner
+proc corner_rules {corner} {
+  set rules [lindex [lsearch -exact -inline -index 0 [corner_table] $corner] 2]
+  return $::pdk_dir/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+}
+
+# Extract the routed wires of every loaded corner with that corner's rules, as sign-off does,
+# write each SPEF as PREFIX_CORNER.spef and read it for its corner
+proc extract_corners {prefix} {
+  foreach name $::loaded_corners {
+    step "extract $name"
+    extract_parasitics -ext_model_file [corner_rules $name]
+    write_spef ${prefix}_$name.spef
+  }
+  foreach name $::loaded_corners {
+    read_spef -corner $name ${prefix}_$name.spef
+  }
 }
 
 # Find the SRAM instances by master, as a dict of wrapper and instance
@@ -277,4 +320,79 @@ proc remove_buffer_chains {} {
   }
   puts "buffer chains: [llength $chained] buffers fed alone by another buffer removed"
   if {[llength $chained]} { remove_buffers {*}$chained }
+}
+
+# Read one mode's constraints alone. OpenSTA adds what read_sdc reads to what it holds, so a
+# second mode read over the first keeps the first one's exceptions (the functional reset bound
+# gave shift mode -11.7 ns on placement estimates against +6.9 ns alone). Clear the timer first;
+# the clock-arrival helper that the constraints source keeps its own list of referenced input
+# delays, which goes with them. The timer's parasitics go too: reload them with the script given.
+proc read_mode {mode reload} {
+  if {[info exists ::mode_read]} {
+    sta::clear_sta
+    if {[info exists ::clock_arrival::referenced]} { set ::clock_arrival::referenced {} }
+  }
+  set ::mode_read $mode
+  read_sdc [set ::sdc_$mode]
+  uplevel #0 $reload
+}
+
+# Write the worst paths of the mode loaded, one line each, over all path groups: slack, start,
+# end, and the largest slew on the path with its pin and the load on that pin's net
+proc report_paths {file count label} {
+  set rows {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set worst_slew 0.0
+    set worst_pin ""
+    set worst_cap 0.0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+        set worst_cap 0.0
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && [lindex $net 0] ne "NULL"} { set worst_cap [sta::capacitance_sta_ui [[lindex $net 0] capacitance [sta::cmd_scene] max]] }
+      }
+    }
+    lappend rows [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] $worst_slew $worst_cap $worst_pin]
+  }
+  set out [open $file w]
+  puts $out "# $label: $count worst setup paths over all path groups, one per endpoint"
+  puts $out [format "%-8s %-44s %-44s %-8s %-8s %s" slack_ns startpoint endpoint slew_ns cap_pf "worst slew at"]
+  foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
+    puts $out [format "%-8.3f %-44s %-44s %-8.3f %-8.3f %s" {*}$row]
+  }
+  close $out
+}
+
+# Note each cell's place, master and orientation, to find what a repair touched
+proc placement_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# Legalize only the cells that are new or changed since a snapshot, out of the routing-only
+# areas, with the tie and index padding; the others are locked while the placer runs
+proc legalize_changed {before reach} {
+  set after [placement_snapshot]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters $::tie_master -left 1 -right 1
+  pad_index_logic
+  detailed_placement -max_displacement $reach
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_connect
+  return [expr {[dict size $after] - [llength $locked]}]
 }

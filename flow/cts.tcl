@@ -236,7 +236,6 @@ foreach gate $gates {
 global_connect
 
 # Legalize the tree before it is measured, out of the routing-only areas
-set legal_reach {1500 300}
 step "legalize"
 set_placement_padding -masters $tie_master -left 1 -right 1
 pad_index_logic
@@ -286,6 +285,7 @@ detailed_placement -max_displacement $legal_reach
 # Budget the ports from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $sdc_func
+set ::mode_read func
 estimate_parasitics -placement
 
 # Repair setup with 50 ps in hand for the legalization after it, then hold at both corners with delay cells allowed
@@ -297,20 +297,20 @@ step "repair hold"
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 
-# Repair hold in shift mode too, whose 50 ns clocks and scan enable open the chain paths. Its constraints
-# are read over the functional ones, whose reset exceptions stay, so the reset ports get no shift hold repair here.
+# Repair hold in shift mode too, whose 50 ns clocks and scan enable open the chain paths, on its
+# own constraints alone
 step "repair shift hold"
-read_sdc $sdc_shift
+read_mode shift {estimate_parasitics -placement}
 repair_timing -hold -hold_margin $hold_margin
 
-# Legalize, then report the slack in shift mode and, with its constraints back, in functional mode
+# Legalize, then report the slack in shift mode and, with its constraints back alone, in functional mode
 detailed_placement -max_displacement $legal_reach
 optimize_mirroring
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
 puts [format "cts shift: worst hold slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-read_sdc $sdc_func
+read_mode func {estimate_parasitics -placement}
 report_tns > $report_dir/cts_timing.txt
 report_worst_slack -max >> $report_dir/cts_timing.txt
 report_worst_slack -min >> $report_dir/cts_timing.txt

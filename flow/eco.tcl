@@ -22,7 +22,7 @@ set fill_margin 30
 set eco_route_iterations 2
 set clash_rounds 2
 
-# Clear clashes only on a converged base route. On one that stopped at its gate the base nets
+# Clear clashes only on a converged base route, one with zero markers. On one that did not, the base nets
 # already sit in markers, and rerouting the neighbours of the changed nets doubled the markers
 # (runs 13b and 13c, 13,451 to 27,153 after one round).
 set base_report $base_dir/reports/route_drc.rpt
@@ -31,7 +31,7 @@ if {![file exists $base_report]} {
   exit 1
 }
 set base_markers [llength [regexp -all -inline -line {^violation type} [exec cat $base_report]]]
-if {$base_markers >= 5000} { set clash_rounds 0 }
+if {$base_markers > 0} { set clash_rounds 0 }
 puts "eco: the base route left $base_markers markers, so $clash_rounds clash rounds"
 
 # Output functions of a cell master as Tcl expressions over the array v, empty for a register
@@ -846,26 +846,22 @@ write_def $build_dir/final.def
 
 # Time the ECO on extracted wires as the base revision's repair stage did
 step "extract"
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach {corner lib rc} $corners {
-  read_spef -corner $corner $build_dir/final.spef
-}
 set ::clock_tree_built 1
+extract_corners $build_dir/final
+set reload_final {foreach corner $::loaded_corners { read_spef -corner $corner $::build_dir/final_$corner.spef }}
 set report [open $report_dir/eco_timing.txt w]
 if {[file exists $base_dir/reports/repaired_timing.txt]} {
-  puts -nonewline $report [string map {repaired base} [exec cat $base_dir/reports/repaired_timing.txt]]
+  puts $report [string trimright [string map {repaired base} [exec cat $base_dir/reports/repaired_timing.txt]]]
 }
 foreach mode {func shift} {
-  read_sdc [set sdc_$mode]
+  read_mode $mode $reload_final
   puts $report [format "eco %s: worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns" $mode \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 close $report
 puts [exec cat $report_dir/eco_timing.txt]
-read_sdc $sdc_func
+read_mode func $reload_final
 report_checks -through [get_pins -of_objects [get_cells eco_*] -filter "direction == output"] -format end -group_path_count 8
 
 # Stream the GDS as the base revision does

@@ -127,8 +127,12 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 $(FLOW_BUILD)/grouted.odb: $(FLOW_BUILD)/grouted.inputs
 	$(call flow_openroad,grouted,flow/groute.tcl)
 
+# The detailed route has a budget in minutes, so that make signoff of both revisions ends within
+# six hours; a route stopped by it leaves the markers of each pass in reports/route_drc.rpt-*
+FLOW_ROUTE_BUDGET ?= 150
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.inputs
-	$(call flow_openroad,routed,flow/route.tcl)
+	@status=0; timeout --signal=TERM $(FLOW_ROUTE_BUDGET)m bash -c '$(call flow_openroad,routed,flow/route.tcl)' || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "FAIL detailed route stopped by its budget of $(FLOW_ROUTE_BUDGET) minutes"; fi; exit $$status
 
 $(FLOW_BUILD)/repaired.odb: $(FLOW_BUILD)/repaired.inputs
 	$(call flow_openroad,repaired,flow/postroute.tcl)

@@ -5,33 +5,22 @@ read_stage routed
 read_corner_libs [lmap {corner lib rc} $corners { set corner }]
 set_wire_parasitics
 set ::clock_tree_built 1
-read_sdc $sdc_func
 set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 
-# Extract the routed wires and load them at every corner. The platform's rules hold one
-# nominal model, so each corner differs here only in its cells.
-step "extract"
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/routed.spef
-foreach {corner lib rc} $corners {
-  read_spef -corner $corner $build_dir/routed.spef
-}
+# Extract the routed wires of each corner with the kit's rules of that corner, as sign-off
+# does, and read each mode's constraints alone. Shift mode comes first, while every net has
+# its extracted parasitics; its hold buffers are then estimated in functional mode.
+extract_corners $build_dir/routed
+set reload_routed {foreach corner $::loaded_corners { read_spef -corner $corner $::build_dir/routed_$corner.spef }}
+read_mode shift $reload_routed
 
 # Count the markers in a DRC report of the detailed router
 proc drt_markers {report} {
   return [llength [regexp -all -inline -line {^violation type} [exec cat $report]]]
 }
 
-# Note each cell and each net's pins, to find what the repair touches
-proc placement_snapshot {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  }
-  return $cells
-}
+# Each net's pins, to find what the repair touches
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
 }
@@ -41,45 +30,32 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set pins_before [$net getName] [net_pins $net]
 }
-report_worst_slack -max
-report_worst_slack -min
 
-# Repair only a route that converged. A route that stopped at its five-pass gate keeps its
-# wires, because another round of passes over its markers would not end in this stage either.
+# Repair only a route that converged to zero markers. A route that did not keeps its wires,
+# because another round of passes over its markers would not end in this stage either.
 set routed_markers [drt_markers $report_dir/route_drc.rpt]
 puts "postroute: the routed stage left $routed_markers markers"
-if {$routed_markers < 5000} {
-  # Repair slew, capacitance and fanout, then setup and hold in both modes, with the global router
-  # following each edit
+if {$routed_markers == 0} {
+  # Repair shift hold, then slew, capacitance and fanout, setup and hold in functional mode,
+  # with the global router following each edit
   step "repair"
   global_route -start_incremental
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+  read_mode func $reload_routed
+  report_worst_slack -max
+  report_worst_slack -min
   repair_design
   repair_timing -setup -repair_tns 100
   remove_buffer_chains
   repair_timing -setup -repair_tns 100 -skip_buffering
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin
-  read_sdc $sdc_shift
-  repair_timing -hold -hold_margin $hold_margin
-  read_sdc $sdc_func
 
   # Legalize the new and changed cells only, out of the routing-only areas
-  set legal_reach {1500 300}
   step "legalize"
-  set after [placement_snapshot]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -masters $tie_master -left 1 -right 1
-  pad_index_logic
-  detailed_placement -max_displacement $legal_reach
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  global_connect
+  legalize_changed $before $legal_reach
 
   # Take the wires off every net whose pins changed or moved, and route them again
   set after [placement_snapshot]
@@ -128,15 +104,11 @@ filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
 global_connect
 check_placement -verbose
 
-# Report the repaired timing on fresh extraction
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/repaired.spef
-foreach {corner lib rc} $corners {
-  read_spef -corner $corner $build_dir/repaired.spef
-}
+# Report the repaired timing on fresh extraction, each mode on its own constraints
+extract_corners $build_dir/repaired
 set report [open $report_dir/repaired_timing.txt w]
 foreach mode {func shift} {
-  read_sdc [set sdc_$mode]
+  read_mode $mode {foreach corner $::loaded_corners { read_spef -corner $corner $::build_dir/repaired_$corner.spef }}
   puts $report [format "repaired %s: worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns" $mode \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]

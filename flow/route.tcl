@@ -4,30 +4,29 @@ read_stage grouted
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 set route_args [list -output_drc $report_dir/route_drc.rpt -verbose 1]
 
-# Route five passes first and count the markers. A route that keeps 5,000 or more after five
-# passes did not converge on this design (runs 07 to 10), so it stops there for the record.
-step "detailed_route, first five passes"
-detailed_route {*}$route_args -drc_report_iter_step 1 -droute_end_iter 5
+# Route in one call to the router's own end. The router changes its schedule after its third
+# pass and goes on falling (run 14: 62,540, 48,972, 46,691, 22,720, 14,638 and 11,447 markers
+# over passes 0 to 5), so no gate stops it early. The stage runs under the route budget of
+# the make file; the markers of every pass are written, so that a route stopped by the budget
+# can be read by type, layer and place. A route converges only at zero markers.
+step "detailed_route to the end"
+detailed_route {*}$route_args -drc_report_iter_step 1
 set markers [drt::detailed_route_num_drvs]
-write_stage routed_gate
-step "route gate: $markers markers after five passes (limit 4999)"
-
-# Route on to convergence from the wires of the first passes
-if {$markers < 5000} {
-  step "detailed_route to convergence"
-  detailed_route {*}$route_args -drc_report_iter_step 1
-}
+step "detailed_route: $markers markers"
+write_stage routed_first
 
 # Repair antennas on the routed wires, with a diode only where a violation remains, and route
 # the changed nets again. Diodes put in before routing made the route worse (run 10).
 set diode_master sky130_fd_sc_hd__diode_2
-for {set round 1} {$markers < 5000 && $round <= 3} {incr round} {
+for {set round 1} {$markers == 0 && $round <= 3} {incr round} {
   set violations [check_antennas -report_file $report_dir/route_antennas_$round.rpt]
   step "antenna round $round: $violations nets"
   if {$violations == 0} break
   repair_antennas $diode_master -iterations 1
   global_connect
   detailed_route {*}$route_args
+  set markers [drt::detailed_route_num_drvs]
+  step "antenna round $round routed: $markers markers"
 }
 check_antennas -report_file $report_dir/route_antennas.rpt
 

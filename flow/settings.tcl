@@ -38,6 +38,11 @@ set corners {
   ff_n40C_1v95 sky130_fd_sc_hd__ff_n40C_1v95.lib min
 }
 set setup_corner ss_100C_1v60
+# Scale of the platform's layer resistance and capacitance for each corner's extraction rules:
+# the ratio of the total resistance and total capacitance of run 14's routed base (47,703 nets)
+# extracted with the kit's rules of that corner to the same extracted with the platform's rules
+# (max 5.735 / 4.881 Mohm and 574.9 / 549.1 pF, nominal 4.927 Mohm and 524.2 pF, min 4.357 Mohm and 461.2 pF)
+set wire_rc_scale {max {1.175 1.047} nom {1.009 0.955} min {0.893 0.840}}
 
 # Synthesis
 set synth_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -128,3 +133,14 @@ set hold_margin 0.05
 set index_flops {*u_index*}
 # Sites left free on each side of the index logic, where the rounding ECO places its gates
 set index_padding 2
+
+# Global routing and the repair on its parasitics
+set route_adjustments {met1 0.2 met2 0.1 met3 0.0 met4 0.0}
+set route_congestion_iterations 10
+# Share of the nets, by slack, that the global router routes first
+set route_critical_percent 10
+set report_paths_count 20
+# Bound of the setup repair on global-route parasitics
+set repair_setup_passes 10
+# Reach of the legalizer for new and changed cells, {x y} in um, out of the routing-only areas
+set legal_reach {1500 300}
