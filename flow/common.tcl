@@ -303,6 +303,21 @@ proc pad_index_logic {} {
   puts [format "index padding: %d sites each side of %d registers and %d gates" $::index_padding $flops [expr {[llength $cells] - $flops}]]
 }
 
+# Padding for every legalization: one free site to the right of each cell, which leaves the
+# router room for pin access where the rows are dense (run 16: 15,139 of the 20,049 markers of
+# the first routing pass were met1 shorts and spacing faults, in 100 um bins that the repair
+# after global routing had filled to 70 to 86%), two sites each side of the tie cells, whose
+# conb_1 breaks npc.2 beside some cells, and the whitespace round the index logic
+# The legalization of new and changed cells among locked ones (legalize_changed) pads no other
+# cell: with the locked cells padded too, a new buffer needs its width and a site beside a
+# padded neighbour, finds it only far away, and run 16's attempt C went from 5,728 to 14,500
+# overflowing global-route cells in one round of repair.
+proc set_cell_padding {{global 1}} {
+  set_placement_padding -global -left 0 -right [expr {$global ? $::cell_padding : 0}]
+  set_placement_padding -masters $::tie_master -left 1 -right 1
+  pad_index_logic
+}
+
 # Take out buffers that setup repair strung in series. Rebuffering in front of one load can
 # buffer the same net again in each pass, and run 09's worst path held fourteen buf_1 so.
 proc remove_buffer_chains {} {
@@ -389,8 +404,7 @@ proc legalize_changed {before reach} {
       lappend locked $inst
     }
   }
-  set_placement_padding -masters $::tie_master -left 1 -right 1
-  pad_index_logic
+  set_cell_padding 0
   detailed_placement -max_displacement $reach
   foreach inst $locked { $inst setPlacementStatus PLACED }
   global_connect

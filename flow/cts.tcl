@@ -1,5 +1,6 @@
 # Clock tree of xpic_tx
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 read_stage placed
 read_corner_libs $hold_corners
 set_wire_parasitics
@@ -100,78 +101,6 @@ proc build_levels {points fanouts prefix {place {}}} {
   return $inputs
 }
 
-# Read the rising clock arrival at a pin in ns, at the slowest corner
-proc clock_arrival {pin} {
-  sta::find_timing_cmd 0
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  return [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] / 1e-9}]
-}
-
-# List the clock cells that a clock input drives through the buffer or gate it belongs to
-proc clock_children {iterm} {
-  set inst [$iterm getInst]
-  set output [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
-  set children {}
-  foreach load [[$output getNet] getITerms] {
-    set master [[$load getInst] getMaster]
-    if {[$load isInputSignal] && [[$load getMTerm] getName] in {A CLK} && [string match sky130_fd_sc_hd__*clk* [$master getName]]} {
-      lappend children $load
-    }
-  }
-  return [list $output $children]
-}
-
-# Find the latest arrival at the sinks below a clock input, kept until the next estimate
-proc latest_sink {iterm} {
-  if {[dict exists $::clock_latest $iterm]} { return [dict get $::clock_latest $iterm] }
-  lassign [clock_children $iterm] output children
-  set latest 0.0
-  foreach child $children { set latest [expr {max($latest, [latest_sink $child])}] }
-  if {![llength $children]} {
-    foreach sink [[$output getNet] getITerms] {
-      if {![$sink isInputSignal]} continue
-      set latest [expr {max($latest, [clock_arrival [[$sink getInst] getName]/[[$sink getMTerm] getName]])}]
-    }
-  }
-  dict set ::clock_latest $iterm $latest
-  return $latest
-}
-
-# Put a pad buffer in front of a clock input, beside its cell, and return the pad
-proc pad_input {iterm} {
-  set master [[ord::get_db] findMaster $::clock_pad_buffer]
-  set name clock_pad_[incr ::clock_pads]
-  set pad [odb::dbInst_create [ord::get_db_block] $master $name]
-  $pad setSourceType TIMING
-  $pad setLocation {*}[[$iterm getInst] getLocation]
-  $pad setPlacementStatus PLACED
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  set parent [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  [$pad findITerm X] connect $net
-  [$pad findITerm A] connect $parent
-  return $pad
-}
-
-# Take a pad out again, joining its load to the net it came from
-proc remove_pad {pad iterm} {
-  set parent [[$pad findITerm A] getNet]
-  set net [$iterm getNet]
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $net
-  $iterm connect $parent
-}
-
-# Find the highest inputs below which every sink ends early by more than the pad limit
-proc early_inputs {iterm target} {
-  if {![dict exists $::clock_closed $iterm] && $target - [latest_sink $iterm] > $::clock_pad_early} { return [list $iterm] }
-  set early {}
-  foreach child [lindex [clock_children $iterm] 1] { lappend early {*}[early_inputs $child $target] }
-  return $early
-}
-
 # Build the clk_reg tree, which reaches only the register front end
 step "clk_reg tree"
 clock_tree_synthesis -clk_nets clk_reg -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
@@ -237,8 +166,7 @@ global_connect
 
 # Legalize the tree before it is measured, out of the routing-only areas
 step "legalize"
-set_placement_padding -masters $tie_master -left 1 -right 1
-pad_index_logic
+set_cell_padding
 detailed_placement -max_displacement $legal_reach
 
 # Measure nominal arrivals with the clocks propagated
@@ -249,35 +177,9 @@ set clock_latest {}
 set target [tcl::mathfunc::max {*}[lmap input $branch_inputs { latest_sink $input }]]
 puts [format "clk_dsp: latest sink at %.3f ns" $target]
 
-# Pad each subtree that ends early, a pass at a time. The estimates lapse on every net that an edit touches,
-# so each pass pads first and measures after, and a pad that takes a sink past the target comes out again.
-set clock_pad_buffer sky130_fd_sc_hd__clkbuf_4
-set clock_pad_early 0.15
-set clock_pad_late 0.05
-set clock_pads 0
-set clock_closed {}
-for {set pass 1} {$pass <= 12} {incr pass} {
-  set early {}
-  foreach input $branch_inputs { lappend early {*}[early_inputs $input $target] }
-  if {![llength $early]} break
-  set pads [lmap iterm $early { pad_input $iterm }]
-  detailed_placement -max_displacement $legal_reach
-  estimate_parasitics -placement
-  set clock_latest {}
-  set late {}
-  foreach pad $pads iterm $early {
-    if {[latest_sink $iterm] > $target + $clock_pad_late} { lappend late $pad $iterm }
-  }
-  foreach {pad iterm} $late {
-    remove_pad $pad $iterm
-    dict set clock_closed $iterm 1
-  }
-  step "balance pass $pass: [expr {[llength $pads] - [llength $late] / 2}] pads kept, [expr {[llength $late] / 2}] taken out"
-  if {[llength $late]} {
-    estimate_parasitics -placement
-    set clock_latest {}
-  }
-}
+# Pad each subtree that ends early
+set kept [balance_pads $branch_inputs $target {detailed_placement -max_displacement $legal_reach; estimate_parasitics -placement} \
+  {estimate_parasitics -placement}]
 
 # Legalize the pads
 detailed_placement -max_displacement $legal_reach

@@ -41,8 +41,7 @@ repair_timing -setup -repair_tns 100 -skip_buffering
 # areas by more than the default 500 sites and 100 rows.
 set legal_reach {1500 300}
 step "legalize"
-set_placement_padding -masters $tie_master -left 1 -right 1
-pad_index_logic
+set_cell_padding
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 repair_design

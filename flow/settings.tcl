@@ -114,6 +114,9 @@ set scan_chain_clocks {clk_dsp {0 1 2 3 4 5 6} clk_reg {7}}
 
 # Placement
 set place_density 0.60
+# Sites of padding: each side of a cell in global placement, right of a cell in every legalization
+set place_padding 1
+set cell_padding 1
 set repair_dont_use {*__probe_p_* *__probec_p_* *__lpflow_* *__sdlclkp_* *__dlclkp_* *__dlygate* *__dlymetal* *__clkdlybuf*}
 set signal_layers {met1 met2 met3 met4}
 set min_routing_layer met1
@@ -129,18 +132,30 @@ set hold_corners {ss_100C_1v60 ff_n40C_1v95}
 set hold_cells {*__dlygate* *__clkdlybuf*}
 set hold_margin 0.05
 
+# Table read-data registers, moved from the macros' read pins to their loads with a buffer in
+# their place (revision 3 of the plan, "table read registers")
+set table_read_flops {u_table_*.read_data_q*}
+set table_read_buffer sky130_fd_sc_hd__buf_4
+
 # Index logic, kept in whitespace for the rounding ECO
 set index_flops {*u_index*}
 # Sites left free on each side of the index logic, where the rounding ECO places its gates
 set index_padding 2
 
 # Global routing and the repair on its parasitics
-set route_adjustments {met1 0.2 met2 0.1 met3 0.0 met4 0.0}
+# Share of each layer's capacity held back everywhere, and held back on top of that over the rows,
+# from the markers of runs 11b and 16: met1 and met2 faults in the logic, few on met3, none in
+# the side channels (see flow/groute.tcl)
+set route_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
+set route_row_adjustments {met1 0.5 met2 0.35 met3 0.0 met4 0.0}
+set route_row_inset 7.0
 set route_congestion_iterations 10
 # Share of the nets, by slack, that the global router routes first
 set route_critical_percent 10
 set report_paths_count 20
 # Bound of the setup repair on global-route parasitics
 set repair_setup_passes 10
+# Rounds of repair on global routes, each on the routes of the round before
+set repair_rounds 2
 # Reach of the legalizer for new and changed cells, {x y} in um, out of the routing-only areas
 set legal_reach {1500 300}

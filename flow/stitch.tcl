@@ -3,6 +3,63 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage global
 set block [ord::get_db_block]
 
+# Move each table read-data register to its loads, and put a buffer in its place beside the
+# macro's read pins. Global placement leaves the register at the outer end of its channel, where
+# the read pins are, and its output then carries some 350 um of wire to the multiplier in the
+# multiply cycle (run 15: -5.45 ns on global routes, a 0.39 pF load with a 5.7 ns slew). The read
+# data leave the macro after the falling edge, so the half period up to the register has some
+# 4.4 ns for the buffer and that wire; the macro's output drives at most 27.6 fF, so the buffer
+# stands where the register stood. This runs before the chains are ordered, which then follow
+# the registers' new places.
+proc move_table_read_registers {} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $::table_read_buffer]
+  if {$buffer_master eq "NULL"} { error "no master $::table_read_buffer" }
+  set moved 0
+  set distance 0.0
+  foreach inst [$block getInsts] {
+    if {![string match $::table_read_flops [$inst getName]]} continue
+    set d [$inst findITerm D]
+    set q [$inst findITerm Q]
+    if {$d eq "NULL" || $q eq "NULL" || [$d getNet] eq "NULL" || [$q getNet] eq "NULL"} {
+      error "table read register [$inst getName] has no D or Q net"
+    }
+    set loads {}
+    foreach iterm [[$q getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] == 0} { error "table read register [$inst getName] drives nothing" }
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign [$load getLocation] lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+    }
+    lassign [$inst getLocation] x y
+    set tx [expr {round($sx / [llength $loads])}]
+    set ty [expr {round($sy / [llength $loads])}]
+
+    set name "table_read_buffer_$moved"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    set data [$d getNet]
+    $d disconnect
+    [$buffer findITerm A] connect $data
+    [$buffer findITerm X] connect $net
+    $d connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $inst setLocation $tx $ty
+    set distance [expr {$distance + [um [expr {abs($tx - $x) + abs($ty - $y)}]]}]
+    incr moved
+  }
+  if {$moved == 0} { error "no table read register matches $::table_read_flops" }
+  puts [format "table read registers: %d moved to their loads, %.0f um on average, a %s in each one's place" \
+    $moved [expr {$distance / $moved}] $::table_read_buffer]
+}
+move_table_read_registers
+
 # Sort the scan flops by clock
 set flops {}
 foreach inst [$block getInsts] {
