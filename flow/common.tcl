@@ -303,9 +303,9 @@ proc pad_index_logic {} {
   puts [format "index padding: %d sites each side of %d registers and %d gates" $::index_padding $flops [expr {[llength $cells] - $flops}]]
 }
 
-# Padding for every legalization: one free site to the right of each cell, which leaves the
-# router room for pin access where the rows are dense (run 16: 15,139 of the 20,049 markers of
-# the first routing pass were met1 shorts and spacing faults, in 100 um bins that the repair
+# Padding for every legalization: cell_padding free sites to the right of each cell, meant to leave
+# the router room for pin access where the rows are dense (run 16: 15,139 of the 20,049 markers
+# written after routing pass 1 were met1 shorts and spacing faults, in 100 um bins that the repair
 # after global routing had filled to 70 to 86%), two sites each side of the tie cells, whose
 # conb_1 breaks npc.2 beside some cells, and the whitespace round the index logic
 # The legalization of new and changed cells among locked ones (legalize_changed) pads no other

@@ -47,7 +47,7 @@ foreach channel [macro_channels] {
 # Spread the cells over the channels and the centre. Place for wirelength alone, because the
 # timing-driven mode ran for over half an hour at 85,000 cells; the next stage repairs timing.
 # Stop at 5% overflow rather than 10%, which leaves fewer dense bins in each region. Each cell
-# is placed one site wider on each side, which spreads the densest bins (see set_cell_padding).
+# can be placed place_padding sites wider on each side (none: see the settings).
 set_cell_padding
 global_placement -density $place_density -overflow 0.05 -pad_left $place_padding -pad_right $place_padding
 foreach blockage $thin_blockages {

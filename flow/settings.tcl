@@ -115,8 +115,11 @@ set scan_chain_clocks {clk_dsp {0 1 2 3 4 5 6} clk_reg {7}}
 # Placement
 set place_density 0.60
 # Sites of padding: each side of a cell in global placement, right of a cell in every legalization
-set place_padding 1
-set cell_padding 1
+# before global routing. One site of each lengthened the placed wire by 5% (2.35 m against 2.25 m)
+# and took the first global route from 3,043 to 5,728 overflowing cells (run 16, attempts B and
+# C), so there is none.
+set place_padding 0
+set cell_padding 0
 set repair_dont_use {*__probe_p_* *__probec_p_* *__lpflow_* *__sdlclkp_* *__dlclkp_* *__dlygate* *__dlymetal* *__clkdlybuf*}
 set signal_layers {met1 met2 met3 met4}
 set min_routing_layer met1
@@ -155,7 +158,9 @@ set route_critical_percent 10
 set report_paths_count 20
 # Bound of the setup repair on global-route parasitics
 set repair_setup_passes 10
-# Rounds of repair on global routes, each on the routes of the round before
-set repair_rounds 2
+# Rounds of repair on global routes, each on the routes of the round before. A second round changed
+# 12,984 cells again and took the overflow from 4,421 to 8,669 cells and setup to -5.14 ns (run 16,
+# attempt D, against -4.24 ns after one round in attempt B), so there is one.
+set repair_rounds 1
 # Reach of the legalizer for new and changed cells, {x y} in um, out of the routing-only areas
 set legal_reach {1500 300}

@@ -42,7 +42,7 @@ def box(values):
     return db.DBox(x0, y0, x1, y1)
 
 
-# A marker is drawn at least 6 um across, so that it shows at the map's scale
+# A marker is drawn at least 6 um wide and high, so that it shows at the map's scale
 die = None
 with open(boxes_file) as lines:
     for number, line in enumerate(lines, 1):
@@ -60,9 +60,10 @@ with open(boxes_file) as lines:
         elif fields[0] == "marker" and len(fields) == 6:
             area = box(fields[2:])
             centre = area.center()
-            half = max(3.0, area.width() / 2, area.height() / 2)
+            half_x = max(3.0, area.width() / 2)
+            half_y = max(3.0, area.height() / 2)
             name = fields[1] if fields[1] in colours else "other"
-            top.shapes(layer_index(name)).insert(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+            top.shapes(layer_index(name)).insert(db.DBox(centre.x - half_x, centre.y - half_y, centre.x + half_x, centre.y + half_y))
         else:
             fail(f"line {number} not parsed: {line.strip()}")
 if die is None:
