@@ -315,6 +315,65 @@ Revision after the first full pass
      - The floorplan check (``routing areas`` and ``pin registers`` items) and the worst
        read paths of run 11
 
+Closure after release 1.0
+-------------------------
+
+Revision 3 of the plan was read by one reader against the requirements, the whole plan, the
+flow scripts and the run records, with the figures of run 14's rebuilt database (the W rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The route had no time bound, and the post-route and ECO stages counted a route below
+       5,000 markers as converged.
+     - serious
+     - One call to the router's end under a budget of 150 minutes (``FLOW_ROUTE_BUDGET``);
+       a route converges only at zero markers in every stage; a route stopped by the budget
+       has its markers read by type, layer and place (``scripts/marker_map.tcl``).
+     - Run 16: attempts B, D and E routed to the budget, markers of every pass in the
+       record; none converged
+   * - W2
+     - Repair after global routing repeated a step that stalled in run 07.
+     - serious
+     - The repair runs without the global router following its edits, with setup repair
+       bounded to ten passes, then legalizes the changed cells and routes globally again. A
+       second round on the new routes doubled the overflow and is not used.
+     - Run 16: slack, misses and overflow before and after in the record; setup after the
+       repair -3.15 to -7.81 ns against the goal of about 0.6 ns. Open.
+   * - W3
+     - Wider clock spacing alone cannot meet 3.5 ns of insertion and 0.6 ns of skew at ss.
+     - serious
+     - Balancing again on global routes was built (pads out, arrivals measured on the
+       tree's global routes, early subtrees padded again) and is not in the flow.
+     - Run 16 attempt C: skew 2.547 to 0.438 ns on the incremental routes, 1.077 ns once
+       routed again, insertion near 4.8 ns, because the holdback over the rows moves signal
+       wire onto the clock's met3 and met4; the stage then stopped with EST-0104. Open.
+   * - W4
+     - Moving the table read-data registers puts some 350 um of wire on each macro output,
+       which drives at most 27.6 fF.
+     - moderate
+     - A ``buf_4`` stands where the register stood, beside the read pins, and the register
+       moves to its loads.
+     - Run 16 attempt B: the half-period paths' worst slack at ss on global-route parasitics
+       is +1.922 ns. The macro pin still drives the wire through the edge gap to that buffer
+       (55 fF on ``u_table_v0`` bit 1 after repair); sign-off's electrical check on a routed
+       result was not run.
+   * - W5
+     - The two new repair steps add cells beside the index logic, whose whitespace the ECO
+       needs, and one ECO diode of run 14 went 663.5 um from its pin.
+     - moderate
+     - Every legalization pads the index logic by two sites on each side; the ECO's
+       legalization changes were not made.
+     - The floorplan check on run 16's attempt C placement: density beside the four index
+       instances 65.2 to 67.3% against 55%. Open.
+
 Findings left open
 ------------------
 

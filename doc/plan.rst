@@ -1210,13 +1210,94 @@ where it read -0.086 ns, and +0.047 ns of hold at ff.
 Repair after global routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The global-route stage routes the worst 10% of nets by slack first, reports the 20 worst
-paths of each mode, and then repairs slew, capacitance, fanout and setup on global-route
-parasitics with the global router following each edit. Setup repair is bounded to ten
-passes, and new buffers may fill rows to 70% at most. The changed cells alone are
-legalized. The stage reports the slack, slew and capacitance misses of each mode before
-and after the repair in ``reports/grouted_timing.txt``. What it leaves goes to the repair
-after routing.
+The global-route stage routes the worst 10% of nets by slack first, reports the clock tree
+and the 20 worst paths of each mode, and then repairs slew, capacitance, fanout and setup on
+global-route parasitics, with setup repair bounded to ten passes, removes buffer chains,
+legalizes the changed cells alone and routes globally again. The global router does not
+follow each edit: with it, ``repair_design`` made no progress in 16 minutes on run 07 and in
+11 minutes on run 14's database, and stopped with GRT-0232 on run 15's. Without it, new and
+changed nets have no route while the repair runs (EST-0026), so some drivers are sized on
+too little wire: in run 16 (attempt A) the worst path after the repair ran through a
+``buf_1`` that the next global route gave 0.147 pF and a 2.7 ns slew. A second round of
+repair on the new routes (``repair_rounds``) changed about 13,000 cells again and doubled the
+overflow (4,421 to 8,669 cells in attempt D), so the stage runs one round. What it leaves goes
+to the repair after routing. Setup at ss after the repair stood at -3.15 to -7.81 ns in run
+16's attempts, against the goal of about 0.6 ns; the worst paths start at the tables'
+forwarding select ``forward_q``, which drives 32 multiplexers.
+
+Table read registers
+~~~~~~~~~~~~~~~~~~~~
+
+The read data of each table leave the macro after the falling edge. Global placement put
+each read-data register at the outer end of its channel, beside the read pins, so its
+output carried some 350 um of wire to the multiplier in the multiply cycle (run 15: -5.45
+ns on global routes, 0.39 pF, 5.7 ns slew). The scan-chain stage now moves each of the 96
+registers to the centroid of its loads (146 um on average in run 16) and puts a ``buf_4``
+where it stood, before the chains are ordered. The half period then carries that wire: in
+run 16's attempt B its worst path at ss on global-route parasitics has +1.922 ns of slack
+(``u_table_v0`` bit 1). The macro pin still drives the wire through the edge gap to the
+buffer (55 fF on that bit after the repair, against 27.6 fF).
+
+Global-route capacity over the rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pins, rails and the pin access of dense rows take met1 and part of met2 in the logic; the
+side channels, the tables' edge gaps and the channel mouths hold no rows. The global router
+now holds back 50% of met1 and 35% of met2 over each block of rows, inset by one
+global-routing cell (6.9 um, because a region adjustment on a cell that a macro's obstruction
+has already emptied wraps round to 65,533 tracks, GRT-0113 and GRT-0114), and nothing
+elsewhere. Run 16 compared it with the holdback of 0.2 and 0.1 everywhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 0.2 and 0.1 everywhere (A)
+     - over the rows, 10% on met3 too (B)
+   * - overflowing cells before and after the repair
+     - 512, 766
+     - 3,043, 4,505
+   * - global-route wire before and after the repair
+     - 3.52 m, 3.61 m
+     - 4.09 m, 4.14 m
+   * - setup at ss after the repair
+     - -3.147 ns
+     - -4.235 ns
+   * - router's count after passes 0, 1, 2 and 3
+     - 68,009, 54,250, 50,705, 32,214 at 90% of pass 3 (stopped)
+     - 56,734, 35,490, 32,371, 17,560
+
+The detailed router realizes the capacity that the holdback over the rows offers, and the
+route fell about twice as fast. Holding back 10% of met3 as well, which pins do not use, was
+most of the overflow: on B's placement it fell from 3,043 to 1,793 without it (attempt E), so
+met3 is not held back. The overflow that is left goes across the middle tables on met1 and
+met2, where the macros' obstruction forbids it: B's route after ten passes kept 1,031 shorts
+with a macro among its 8,353 markers (runs/r16_routing_attempts.rst).
+
+Cell padding
+~~~~~~~~~~~~
+
+``place_padding`` and ``cell_padding`` pad every cell in global placement and in the
+legalizations before global routing. One site of each (run 16, attempt C) spread no bin: the
+placed bins were no more even (90th percentile 71.5% against 69.4%), the placed wire rose by
+5% and the first global route overflowed in 5,728 cells against 3,043. Both are 0. The
+legalization of repaired cells never pads the locked cells round them, since with them padded
+new buffers found room only far away (5,728 to 14,500 overflowing cells in one round).
+
+Clock tree on global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run 16's global routes the latest clk_dsp flop arrives 0.37 ns later than on placement
+estimates (attempt A: 3.314 to 3.686 ns at ss with the derates), close to the routed 3.706
+ns of run 14. Balancing the tree again on global routes ran in attempt C: skew fell
+from 2.547 to 0.438 ns on the incremental routes it was measured on, grew to 1.077 ns once
+everything was routed again, and the latest sink stayed near 4.8 ns, because the holdback over
+the rows moves signal wire onto met3 and met4, where the clock runs, and the top nets of the
+free branch (one buffer at the pin driving four over a quarter of the die) detour with it.
+The stage then stopped with EST-0104 at the first repair, so the step is not in the flow.
+Insertion and skew stay open: a tree whose top nets are short (a trunk to the centre, then
+buffers at the quadrants) and a clock layer kept free of the moved signal wire are the next
+steps.
 
 Detailed routing
 ~~~~~~~~~~~~~~~~
@@ -1226,8 +1307,18 @@ markers, in the routed, post-route and ECO stages alike. The stage runs under a 
 150 minutes (``FLOW_ROUTE_BUDGET``). Run 14 spent about 95 minutes of ``make signoff``
 outside the base route, so 150 minutes of route, about 60 minutes of repair and
 incremental routing after it, and the ECO revision fit in six hours. A route stopped by its
-budget leaves the markers of every pass in ``reports/route_drc.rpt-*``. Antenna repair,
-repair after routing and the ECO's clash rounds run only on a converged route.
+budget leaves the markers of every pass in ``reports/route_drc.rpt-*``, which
+``scripts/marker_map.tcl`` counts by type, layer and place and ``scripts/marker_picture.py``
+draws. Antenna repair, repair after routing and the ECO's clash rounds run only on a
+converged route.
+
+No route of run 16 converged. The best, attempt B, fell from 56,734 to 8,353 markers over
+ten passes and was stopped by the budget; its passes after the fourth took off 5 to 10% each.
+What was left lies where the east vertical channels open into the centre beside the middle
+tables, and across those tables on met1 and met2 (above). The next attempt has to give the
+global router room there rather than more passes: thinning the logic at the inner mouths of
+the north and south channels as at the side channels, and keeping the overflow off the
+macros.
 
 Detours
 ~~~~~~~

@@ -32,6 +32,17 @@ open in both revisions, with no repair after routing. The attempts at the route 
 Run 14's base revision reproduced run 11b figure for figure (`runs/signoff.csv`). It passes
 one check fewer than run 11b because the lock comparison does not apply in a clone.
 
+**Closure after release 1.0, open.** Revision 3 of the plan (`doc/plan.rst`, "Closure after
+release 1.0") is in the flow: each mode read alone, each corner extracted with the kit's
+rules, repair on global routes, the table read registers at their loads, global-route
+capacity held back over the rows only, and one detailed route to its end under a budget of
+150 minutes. Run 16 (`runs/r16_routing_attempts.rst`) routed the base revision in five
+attempts; none converged, so no sign-off figure changed and the table below still gives run
+14's. The best route fell from 56,734 to 8,353 markers in ten passes before its budget ran
+out (11,447 after five in run 14); what is left lies at the inner mouths of the east
+vertical channels and across the two middle tables, where global-route overflow crosses the
+macros (`runs/r16_markers_b.png`).
+
 **Revisions.** The base revision truncates the table index. The ECO revision (patch
 `eco/xpic_index_round.patch`, stage `flow/eco.tcl`, configuration
 `signoff/xpic_tx_eco.toml`) rounds it to nearest and clamps it at entry 255 in the four
@@ -64,15 +75,15 @@ base revision's figures equal run 11b's.
 | clk_dsp insertion, every corner | at most 3.5 ns | 3.706 ns at ss on extracted parasitics | 3.740 ns at ss | open |
 | clk_dsp skew, every corner | within 0.6 ns | 0.819 ns at ss, 0.431 at tt, 0.253 at ff | 0.855 ns at ss, 0.447 at tt, 0.263 at ff | open |
 | port registers against the mean arrival | the command's window | pass | pass | met |
-| global routing on met1 to met4 | no overflow | 476 overflowing gcells, none in the centre | the base's route | open |
-| detailed routing | clean | 11,447 markers after five passes, stopped at the gate; 826 antenna nets | 12,732 markers of the router's checker on the base route with 577 nets routed again; 816 antenna nets | open |
+| global routing on met1 to met4 | no overflow | 476 overflowing gcells, none in the centre; run 16 (commit 281be55, holdback over the rows): 1,623 after the repair | the base's route | open |
+| detailed routing | clean | 11,447 markers after five passes, stopped at the gate; 826 antenna nets; run 16: 8,353 after ten passes, stopped by the 150-minute budget | 12,732 markers of the router's checker on the base route with 577 nets routed again; 816 antenna nets | open |
 | DRC and LVS | clean | DRC 3,589 markers; LVS 252 shorts, 11 wires at a table's edge | DRC 3,685 markers; LVS 327 shorts, the same 11 wires | open |
 | power on the workload | | 94.1 mW, with the SRAMs' assumed 3 mW each | 94.1 mW | estimate |
 | static IR drop | within 3% per rail | 0.31% VDD, 0.33% VSS | 0.31% VDD, 0.33% VSS | met |
 | testbench, coverage, mutants | sign-off bars | pass; mutant 93 survives, listed in the design review | pass, the same survivor | met |
 | testbench at one, two and three taps | every test | every run passes (`make bench-taps`) | not run on the patched sources | met |
 | scan chains | eight, seven on clk_dsp | 7 x 696 or 697 flops and 131 on clk_reg, shift simulated on the final netlist | the base's chains, shift simulated | met |
-| floorplan check | the plan's budgets | nine items miss (`signoff/pending`), run 11b placement | the base's placement | open |
+| floorplan check | the plan's budgets | nine items miss (`signoff/pending`), placement of commit 281be55 in CI | the base's placement | open |
 
 ## Using the repository
 
