@@ -305,8 +305,8 @@ proc pad_index_logic {} {
 
 # Padding for every legalization: cell_padding free sites to the right of each cell, meant to leave
 # the router room for pin access where the rows are dense (run 16: 15,139 of the 20,049 markers
-# written after routing pass 1 were met1 shorts and spacing faults, in 100 um bins that the repair
-# after global routing had filled to 70 to 86%), two sites each side of the tie cells, whose
+# written after routing pass 1 were met1 shorts and spacing faults, and the repair after global
+# routing had filled most centre bins to 70 to 86%), two sites each side of the tie cells, whose
 # conb_1 breaks npc.2 beside some cells, and the whitespace round the index logic
 # The legalization of new and changed cells among locked ones (legalize_changed) pads no other
 # cell: with the locked cells padded too, a new buffer needs its width and a site beside a

@@ -208,10 +208,10 @@ Markers by type and place
 
 A after pass 1 (20,049 markers in its report): 7,974 met1 shorts, 7,165 met1 spacing faults,
 1,564 met2 spacing faults and 1,543 met2 shorts, then 852 and 415 on met3. 13,155 lay in
-the centre and 3,740 between the channels and the centre. The 100 um bins with the most
-markers were those that the repair had filled most: after the repair on global routes A's
-logic filled 66.4% of its 738,966 um2 of rows (62.0% placed, 63.6% after the clock tree),
-and centre bins stood at 70 to 86%.
+the centre and 3,740 between the channels and the centre, spread over the 100 um bins with
+logic (the most, 762, at 900, 600 um). After the repair on global routes A's logic filled
+66.4% of its 738,966 um2 of rows (62.0% placed, 63.6% after the clock tree), and most centre
+bins stood at 70 to 86%; the bins with the most markers were not always the fullest.
 
 B after pass 9 (8,353 markers): 3,547 met1 shorts, 2,191 met2 shorts, 755 met3 shorts,
 547 and 449 met1 and met2 spacing faults. By place: 5,636 between the channels and the
@@ -232,6 +232,19 @@ met2 left the global router's resource table as it was and still let 27 met1 and
 guides inside in a trial global route on B's clock-tree database, so these guides are read
 here as overflow that the router sends across the macros, more of it the more the rows are
 held back. This reading was not checked further.
+
+The edge of ``u_table_v0``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 14's LVS found 11 places where a wire touches the inner met2 of ``u_table_v0`` near its
+top edge. The macro's LEF (the kit's, and the flow's run-time copy, which adds only antenna
+gate areas) obstructs met1 and met2 over the whole macro but a rim of 0.62 um, and the GDS
+has no met2 within 3 um of the edge that faces the centre, so the abstract lacks no
+obstruction there. The wires are the router's shorts against that obstruction, which a route
+that has not converged leaves behind: B's route after ten passes kept 523 shorts against
+``u_table_v0`` (120 on met1, 175 on met2, 131 on met3 and 97 on met4), those on met1 and met2
+mostly more than 20 um inside the macro, where its global routes crossed it. No obstruction
+was added to the flow.
 
 Clock tree on global routes
 ---------------------------
@@ -285,6 +298,19 @@ Load
 The machine has 15 cores. A, B and C's front end ran side by side (7, 7 and 2 threads), then
 B, C and D (7, 7 and 3) and two CI runs of about 15 minutes each (18:31 and 19:06), so B's
 passes 8 and 9 and D's and E's first passes ran on more threads than there are cores.
+
+Testbench on the patched sources
+--------------------------------
+
+For the ECO issue, the testbench ran at one, two and three taps on the patched sources of
+the ECO revision (``make eco-sources``, then ``TAPS=N bash
+build/xpic_tx_eco/src/scripts/run_bench.sh``), which run 14 did not do. At one and two taps
+every run passes. At three taps ``datapath`` with seed 3 fails on the bench's own check::
+
+   FAIL test=datapath,seed=3,taps=3: ERROR [60275.0 ns] datapath: bench: sample of edge 4813 uses table entries H 18, V 11 that the bench never wrote
+
+and then on the DAC words that follow. The same test passes on the base sources (CI's
+``bench_taps``). The cause was not examined; it stays as a listed miss of the ECO revision.
 
 What was not run
 ----------------
