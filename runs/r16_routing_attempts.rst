@@ -2,7 +2,8 @@ Run 16: detailed routing to the budget
 ======================================
 
 Run 16 takes the base revision through global routing, its repair and detailed routing
-under the route budget of 150 minutes, in five attempts, each in a build folder of its own
+under the route budget of 150 minutes, in five attempts (two carried to the budget, one still
+routing when this record was written), each in a build folder of its own
 from commit 35d06e3 and the changes named below (commits 22b86e9 and 281be55 hold them). The
 build cache of earlier sessions was gone, so the runs start again from synthesis. It is not a
 whole ``make signoff``: no route reached zero markers, so antenna repair, the repair after
@@ -145,59 +146,65 @@ The router's count after each pass (``DRT-0199``) and the minutes of each pass:
      - 68,009 (11.5)
      - 56,734 (9.9)
      - 89,538 (14.0)
-     - running at 19:28
+     - 51,850 (10.4)
    * - 1
      - 54,250 (12.3)
      - 35,490 (10.2)
      - 67,538 (14.1)
-     -
+     - 32,702 (9.2)
    * - 2
      - 50,705 (11.0)
      - 32,371 (10.2)
-     - running at 19:28
-     -
+     - 63,101 (15.7)
+     - 30,316 (8.0)
    * - 3
      - 32,214 at 90% (16.2), stopped
      - 17,560 (15.7)
-     -
-     -
+     - 48,996 (25.2)
+     - 15,942 (14.9)
    * - 4
      -
      - 12,741 (12.5)
-     -
-     -
+     - 43,300 (24.3)
+     - 11,040 (11.6)
    * - 5
      -
      - 11,299 (12.4)
-     -
-     -
+     - 40,714 (28.2)
+     - 9,347 (12.9)
    * - 6
      -
      - 10,102 (10.9)
-     -
-     -
+     - 16,562 in its report (26.1)
+     - 8,030 (12.8)
    * - 7
      -
      - 9,415 (9.0)
-     -
-     -
+     - stopped by the budget
+     - 7,412 (10.0)
    * - 8
      -
      - 8,746 (16.9)
      -
-     -
+     - 6,680 in its report (17.6)
    * - 9
      -
      - 8,353 (24.4), stopped by the budget in pass 10
      -
-     -
+     - running at 21:07
 
 A was stopped in its fourth pass, about 50 minutes in, to free its cores once B's count after
 two passes stood a third lower; it is not carried to its budget. C's global-route stage
 ended with 16,993 overflowing cells, and its route was stopped four minutes in for attempt
 E, so C is no routing attempt either. B's budget ran out at 18:59 (status 124 from
 ``timeout``); its last two passes ran beside a CI run and two global-route stages, on more
-threads than the machine has.
+threads than the machine has. D's budget ran out at 21:06 in its eighth pass; it started
+from 8,669 overflowing cells and its passes took 24 to 28 minutes from the fourth on. E
+started at 19:06 and was still routing when this record was written, with 6,680 markers
+after pass 8 against B's 8,746; its budget runs out at 21:36, and its later passes are not in
+this record. A figure "in its report" is the count of the marker report, because the router's
+own line for that pass had not reached the log; in D's early passes the report holds fewer
+markers than the router counts (pass 3: 19,130 against 48,996).
 
 The marker reports (``reports/route_drc.rpt-N.rpt`` after pass N) hold fewer markers than the
 router counts in the early passes (A after pass 1: 20,049 against 54,250; B: 17,329 against
@@ -222,6 +229,10 @@ at 1300, 900), and 623 at 500, 500 by ``u_table_h0``. 1,031 markers are shorts w
 
 .. image:: r16_markers_b.png
    :width: 900
+
+E after pass 8 (6,680 markers in its report) has the same hot bins at the east mouths, but
+434 shorts with a macro after pass 7 against B's 1,031 after pass 9: without the met3 holdback
+less overflow crosses the middle tables.
 
 The map (``scripts/marker_picture.py``, met1 red, met2 blue, met3 green, met4 orange)
 shows the cause of the macro shorts: long met1 and met2 wires straight across
@@ -318,6 +329,6 @@ What was not run
 - No route reached zero markers, so antenna repair, the repair after routing, fill, the
   kit's DRC and LVS, the own clock-tree check on extracted parasitics and sign-off were not
   run on any attempt, and ``signoff/pending`` keeps run 14's figures.
-- C's route and A's route were stopped early by hand, as above.
+- C's route and A's route were stopped early by hand, as above, and E's end is not recorded.
 - The own scripts were not run on any attempt; the floorplan check ran in CI on the placement
   of commit 281be55 (nine items miss, as ``signoff/pending`` lists).
