@@ -337,8 +337,8 @@ flow scripts and the run records, with the figures of run 14's rebuilt database 
      - One call to the router's end under a budget of 150 minutes (``FLOW_ROUTE_BUDGET``);
        a route converges only at zero markers in every stage; a route stopped by the budget
        has its markers read by type, layer and place (``scripts/marker_map.tcl``).
-     - Run 16: attempts B and D routed to the budget, E for nine passes; markers of every
-       pass in the record; none converged
+     - Run 16: attempts B, D and E routed to the budget, markers of every pass in the
+       record; none converged
    * - W2
      - Repair after global routing repeated a step that stalled in run 07.
      - serious

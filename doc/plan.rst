@@ -1314,8 +1314,8 @@ converged route.
 
 No route of run 16 converged. Attempt B fell from 56,734 to 8,353 markers over ten passes and
 was stopped by the budget; its passes after the fourth took off 5 to 10% each. Attempt E, the
-flow as it stands, fell faster (51,850 to 6,680 over nine passes) and had not reached its
-budget when the record was written.
+flow as it stands, fell faster (51,850 to 6,246 over ten passes) and was stopped by the
+budget as well.
 What was left lies where the east vertical channels open into the centre beside the middle
 tables, and across those tables on met1 and met2 (above). The next attempt has to give the
 global router room there rather than more passes: thinning the logic at the inner mouths of

@@ -2,8 +2,7 @@ Run 16: detailed routing to the budget
 ======================================
 
 Run 16 takes the base revision through global routing, its repair and detailed routing
-under the route budget of 150 minutes, in five attempts (two carried to the budget, one still
-routing when this record was written), each in a build folder of its own
+under the route budget of 150 minutes, in five attempts (three carried to the budget), each in a build folder of its own
 from commit 35d06e3 and the changes named below (commits 22b86e9 and 281be55 hold them). The
 build cache of earlier sessions was gone, so the runs start again from synthesis. It is not a
 whole ``make signoff``: no route reached zero markers, so antenna repair, the repair after
@@ -191,7 +190,7 @@ The router's count after each pass (``DRT-0199``) and the minutes of each pass:
      -
      - 8,353 (24.4), stopped by the budget in pass 10
      -
-     - running at 21:07
+     - 6,246 in its report (23.1), stopped by the budget in pass 10
 
 A was stopped in its fourth pass, about 50 minutes in, to free its cores once B's count after
 two passes stood a third lower; it is not carried to its budget. C's global-route stage
@@ -200,9 +199,8 @@ E, so C is no routing attempt either. B's budget ran out at 18:59 (status 124 fr
 ``timeout``); its last two passes ran beside a CI run and two global-route stages, on more
 threads than the machine has. D's budget ran out at 21:06 in its eighth pass; it started
 from 8,669 overflowing cells and its passes took 24 to 28 minutes from the fourth on. E
-started at 19:06 and was still routing when this record was written, with 6,680 markers
-after pass 8 against B's 8,746; its budget runs out at 21:36, and its later passes are not in
-this record. A figure "in its report" is the count of the marker report, because the router's
+started at 19:06 and was stopped by the budget at 21:36 in its eleventh pass, with 6,246
+markers after pass 9 against B's 8,353. A figure "in its report" is the count of the marker report, because the router's
 own line for that pass had not reached the log; in D's early passes the report holds fewer
 markers than the router counts (pass 3: 19,130 against 48,996).
 
@@ -329,6 +327,6 @@ What was not run
 - No route reached zero markers, so antenna repair, the repair after routing, fill, the
   kit's DRC and LVS, the own clock-tree check on extracted parasitics and sign-off were not
   run on any attempt, and ``signoff/pending`` keeps run 14's figures.
-- C's route and A's route were stopped early by hand, as above, and E's end is not recorded.
+- C's route and A's route were stopped early by hand, as above.
 - The own scripts were not run on any attempt; the floorplan check ran in CI on the placement
   of commit 281be55 (nine items miss, as ``signoff/pending`` lists).

@@ -39,8 +39,8 @@ capacity held back over the rows only, and one detailed route to its end under a
 150 minutes. Run 16 (`runs/r16_routing_attempts.rst`) routed the base revision in five
 attempts; none converged, so no sign-off figure changed and the table below still gives run
 14's. Attempt B fell from 56,734 to 8,353 markers in ten passes before its budget ran out
-(11,447 after five in run 14), and attempt E, the flow as committed, stood at 6,680 after
-nine passes, still routing when this was written; what is left lies at the inner mouths of the east
+(11,447 after five in run 14), and attempt E, the flow as committed, at 6,246 after ten
+passes, also stopped by its budget; what is left lies at the inner mouths of the east
 vertical channels and across the two middle tables, where global-route overflow crosses the
 macros (`runs/r16_markers_b.png`).
 
@@ -77,7 +77,7 @@ base revision's figures equal run 11b's.
 | clk_dsp skew, every corner | within 0.6 ns | 0.819 ns at ss, 0.431 at tt, 0.253 at ff | 0.855 ns at ss, 0.447 at tt, 0.263 at ff | open |
 | port registers against the mean arrival | the command's window | pass | pass | met |
 | global routing on met1 to met4 | no overflow | 476 overflowing gcells, none in the centre; run 16 (commit 281be55, holdback over the rows): 1,623 after the repair | the base's route | open |
-| detailed routing | clean | 11,447 markers after five passes, stopped at the gate; 826 antenna nets; run 16: 8,353 after ten passes, stopped by the 150-minute budget (attempt B); 6,680 after nine in attempt E, not yet at its budget | 12,732 markers of the router's checker on the base route with 577 nets routed again; 816 antenna nets | open |
+| detailed routing | clean | 11,447 markers after five passes, stopped at the gate; 826 antenna nets; run 16: 8,353 after ten passes, stopped by the 150-minute budget (attempt B); 6,246 after ten in attempt E, the committed flow | 12,732 markers of the router's checker on the base route with 577 nets routed again; 816 antenna nets | open |
 | DRC and LVS | clean | DRC 3,589 markers; LVS 252 shorts, 11 wires at a table's edge | DRC 3,685 markers; LVS 327 shorts, the same 11 wires | open |
 | power on the workload | | 94.1 mW, with the SRAMs' assumed 3 mW each | 94.1 mW | estimate |
 | static IR drop | within 3% per rail | 0.31% VDD, 0.33% VSS | 0.31% VDD, 0.33% VSS | met |
