@@ -334,9 +334,10 @@ flow scripts and the run records, with the figures of run 14's rebuilt database 
      - The route had no time bound, and the post-route and ECO stages counted a route below
        5,000 markers as converged.
      - serious
-     - One call to the router's end under a budget of 150 minutes (``FLOW_ROUTE_BUDGET``);
-       a route converges only at zero markers in every stage; a route stopped by the budget
-       has its markers read by type, layer and place (``scripts/marker_map.tcl``).
+     - One call to the router, to zero markers or to a budget of 12 passes
+       (``route_passes``), after which the stage writes its database; a route converges
+       only at zero markers in every stage; a route that ends at the budget has its markers
+       read by type, layer and place (``scripts/marker_map.tcl``).
      - Run 16: attempts B, D and E routed to the budget, markers of every pass in the
        record; none converged
    * - W2

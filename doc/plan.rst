@@ -831,8 +831,11 @@ capture control spread into the vertical channels beside the memories they use. 
 register bank and the ``clk_reg`` front end stand near the north channels, and the port
 registers at the mouths where their ports enter. The wrapper pin registers stand at the
 channel mouth nearest their macro pins, never in a routing region. Global placement runs
-for wirelength alone and stops at 5% overflow, which leaves fewer dense bins in each
-region.
+in its routability mode, which inflates the cells in congested places, and stops at 5%
+overflow, which leaves fewer dense bins in each region. During global placement alone the
+rows are held to half their density over 120 um of each vertical channel next to its inner
+mouth, and over 180 um of the centre beyond each side channel, where the pin nets of the
+macros meet the logic.
 
 No 100 um bin may stand more than 5 points above the mean of its region, and cells must
 fill less than 55% of the rows within 10 um of the registers of each ``xpic_index``
@@ -1302,15 +1305,21 @@ steps.
 Detailed routing
 ~~~~~~~~~~~~~~~~
 
-The router runs in one call to its own end. A route counts as converged only at zero
-markers, in the routed, post-route and ECO stages alike. The stage runs under a budget of
-150 minutes (``FLOW_ROUTE_BUDGET``). Run 14 spent about 95 minutes of ``make signoff``
-outside the base route, so 150 minutes of route, about 60 minutes of repair and
-incremental routing after it, and the ECO revision fit in six hours. A route stopped by its
-budget leaves the markers of every pass in ``reports/route_drc.rpt-*``, which
+The router runs in one call, to zero markers or to its budget of 12 passes
+(``route_passes``), whichever comes first, and the stage then writes its database. A route
+counts as converged only at zero markers, in the routed, post-route and ECO stages alike.
+Ten passes took 130 to 150 minutes at seven threads in run 16, and run 14 spent about 95
+minutes of ``make signoff`` outside the base route, so 12 passes, about 60 minutes of repair
+and incremental routing after them, and the ECO revision fit in six hours. The budget is a
+pass count rather than a time, so that a route repeats at a pinned thread count and a route
+that ends with markers still leaves a database for the later stages and the ECO. A time
+limit of 240 minutes (``FLOW_ROUTE_LIMIT``) only stops a route that hangs, and fails the
+stage. The markers of every pass are written to ``reports/route_drc.rpt-*``, which
 ``scripts/marker_map.tcl`` counts by type, layer and place and ``scripts/marker_picture.py``
 draws. Antenna repair, repair after routing and the ECO's clash rounds run only on a
 converged route.
+
+Run 16's attempts ran under the time budget of 150 minutes that came before the pass count.
 
 No route of run 16 converged. Attempt B fell from 56,734 to 8,353 markers over ten passes and
 was stopped by the budget; its passes after the fourth took off 5 to 10% each. Attempt E, the

@@ -127,12 +127,12 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 $(FLOW_BUILD)/grouted.odb: $(FLOW_BUILD)/grouted.inputs
 	$(call flow_openroad,grouted,flow/groute.tcl)
 
-# The detailed route has a budget in minutes, so that make signoff of both revisions ends within
-# six hours; a route stopped by it leaves the markers of each pass in reports/route_drc.rpt-*
-FLOW_ROUTE_BUDGET ?= 150
+# The detailed route ends at its pass budget (route_passes in the settings). The time limit only
+# stops a route that hangs, and fails the stage.
+FLOW_ROUTE_LIMIT ?= 240
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.inputs
-	@status=0; timeout --signal=TERM $(FLOW_ROUTE_BUDGET)m bash -c '$(call flow_openroad,routed,flow/route.tcl)' || status=$$?; \
-	if [ $$status -eq 124 ]; then echo "FAIL detailed route stopped by its budget of $(FLOW_ROUTE_BUDGET) minutes"; fi; exit $$status
+	@status=0; timeout --signal=TERM $(FLOW_ROUTE_LIMIT)m bash -c '$(call flow_openroad,routed,flow/route.tcl)' || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "FAIL detailed route stopped by its time limit of $(FLOW_ROUTE_LIMIT) minutes"; fi; exit $$status
 
 $(FLOW_BUILD)/repaired.odb: $(FLOW_BUILD)/repaired.inputs
 	$(call flow_openroad,repaired,flow/postroute.tcl)

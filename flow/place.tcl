@@ -8,8 +8,9 @@ set_dont_use $repair_dont_use
 
 # Thin out the logic where channels open into the centre. Global routing on the run 11
 # placement overflowed most at the inner ends of the side channels and in the south channels
-# above the feedback captures, where the pin nets of two macros meet the logic. The partial
-# blockages guide global placement alone and go once it is done.
+# above the feedback captures, where the pin nets of two macros meet the logic, and run 16's
+# routes kept most markers at the inner ends of the north-east and south-east channels. The
+# partial blockages guide global placement alone and go once it is done.
 set core [[ord::get_db_block] getCoreArea]
 set x0 [um [$core xMin]]
 set y0 [um [$core yMin]]
@@ -20,7 +21,7 @@ set thin_density 0.50
 set side_thin_reach 180.0
 set side_thin_margin 15.0
 set vertical_thin_south 120.0
-set vertical_thin_north 0.0
+set vertical_thin_north 120.0
 foreach channel [macro_channels] {
   lassign $channel name direction box
   lassign $box cx0 cy0 cx1 cy1
@@ -44,12 +45,15 @@ foreach channel [macro_channels] {
   puts [format "channel %-24s thinned to %.0f%% over %.0f x %.0f um" $name [expr {$thin_density * 100}] [expr {$bx1 - $bx0}] [expr {$by1 - $by0}]]
 }
 
-# Spread the cells over the channels and the centre. Place for wirelength alone, because the
-# timing-driven mode ran for over half an hour at 85,000 cells; the next stage repairs timing.
-# Stop at 5% overflow rather than 10%, which leaves fewer dense bins in each region. Each cell
-# can be placed place_padding sites wider on each side (none: see the settings).
+# Spread the cells over the channels and the centre, inflating those in congested places. The
+# routability mode cannot reach its target here and keeps its least congested iteration, which
+# still took the first global route from 1,793 to 999 overflowing cells and the setup slack on
+# global routes from -16.3 to -5.6 ns (run 17, attempt J against run 16, attempt E). Timing-driven
+# mode is left off, because it ran for over half an hour at 85,000 cells. Stop at 5% overflow
+# rather than 10%, which leaves fewer dense bins in each region. Each cell can be placed
+# place_padding sites wider on each side (none: see the settings).
 set_cell_padding
-global_placement -density $place_density -overflow 0.05 -pad_left $place_padding -pad_right $place_padding
+global_placement -density $place_density -overflow 0.05 -pad_left $place_padding -pad_right $place_padding -routability_driven
 foreach blockage $thin_blockages {
   odb::dbBlockage_destroy $blockage
 }

@@ -4,13 +4,13 @@ read_stage grouted
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 set route_args [list -output_drc $report_dir/route_drc.rpt -verbose 1]
 
-# Route in one call to the router's own end. The router changes its schedule after its third
-# pass and goes on falling (run 14: 62,540, 48,972, 46,691, 22,720, 14,638 and 11,447 markers
-# over passes 0 to 5), so no gate stops it early. The stage runs under the route budget of
-# the make file; the markers of every pass are written, so that a route stopped by the budget
-# can be read by type, layer and place. A route converges only at zero markers.
-step "detailed_route to the end"
-detailed_route {*}$route_args -drc_report_iter_step 1
+# Route in one call, up to the pass budget. The router changes its schedule after its third pass
+# and goes on falling (run 16, attempt E: 51,850, 32,702, 30,316, 15,942 and 11,040 markers over
+# passes 0 to 4), so no earlier gate stops it. The markers of every pass are written, so that a
+# route that ends the budget with markers can be read by type, layer and place. A route converges
+# only at zero markers.
+step "detailed_route, at most $route_passes passes"
+detailed_route {*}$route_args -drc_report_iter_step 1 -droute_end_iter $route_passes
 set markers [drt::detailed_route_num_drvs]
 step "detailed_route: $markers markers"
 write_stage routed_first

@@ -164,3 +164,9 @@ set repair_setup_passes 10
 set repair_rounds 1
 # Reach of the legalizer for new and changed cells, {x y} in um, out of the routing-only areas
 set legal_reach {1500 300}
+
+# Detailed routing
+# Passes of the detailed router before the stage writes its database, markers or not. At seven
+# threads ten passes took 130 to 150 minutes (run 16), so twelve keep make signoff of both
+# revisions within six hours; a pass count, unlike a time limit, repeats at a pinned thread count.
+set route_passes 12
