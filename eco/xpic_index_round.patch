@@ -39,10 +39,10 @@ index 50f5a25..82b1de9 100644
  
  endmodule
 diff --git a/tb/xpic_tx_tb.sv b/tb/xpic_tx_tb.sv
-index 3f2ab39..22b529e 100644
+index 5333e59..1f4eca5 100644
 --- a/tb/xpic_tx_tb.sv
 +++ b/tb/xpic_tx_tb.sv
-@@ -1377,6 +1377,108 @@ module xpic_tx_tb;
+@@ -1394,6 +1394,108 @@ module xpic_tx_tb;
        settle();
      endtask
  
@@ -151,7 +151,7 @@ index 3f2ab39..22b529e 100644
      // Start of every run
      task automatic start_run();
        logic [31:0] id;
-@@ -1633,6 +1735,7 @@ module xpic_tx_tb;
+@@ -1650,6 +1752,7 @@ module xpic_tx_tb;
      // Precanceller and predistorter
      task automatic test_datapath();
        logic [15:0] extremes[$];
@@ -159,7 +159,7 @@ index 3f2ab39..22b529e 100644
  
        note("precanceller alone with gaps");
        gen_mode = GEN_FREE;
-@@ -1727,7 +1830,7 @@ module xpic_tx_tb;
+@@ -1744,7 +1847,7 @@ module xpic_tx_tb;
        end
        settle();
        const_h = 24'h503503;
@@ -168,7 +168,7 @@ index 3f2ab39..22b529e 100644
        wait_dsp(20);
        for (int i = 0; i < 8; i++) begin
          write_table(i % 2 ? H1 : H0, 100, gain_word(1000 - 60 * i, 40 * i - 150));
-@@ -1737,7 +1840,7 @@ module xpic_tx_tb;
+@@ -1754,7 +1857,7 @@ module xpic_tx_tb;
  
        // Swap the entries, so that H reads 228 while the port writes entry 100 of H.
        note("table writes into the entry 128 below the one being read");
@@ -177,7 +177,7 @@ index 3f2ab39..22b529e 100644
        const_v = 24'h503503;
        wait_dsp(20);
        for (int i = 0; i < 8; i++) begin
-@@ -1752,6 +1855,27 @@ module xpic_tx_tb;
+@@ -1769,6 +1872,27 @@ module xpic_tx_tb;
        wait_dsp(200);
        write_control(1'b0, 1'b0);
        wait_dsp(30);
@@ -205,7 +205,7 @@ index 3f2ab39..22b529e 100644
      endtask
  
      // Captures and their collisions
-@@ -2004,6 +2128,7 @@ module xpic_tx_tb;
+@@ -2021,6 +2145,7 @@ module xpic_tx_tb;
  
      // Table passes
      task automatic test_table_pass();
@@ -213,7 +213,7 @@ index 3f2ab39..22b529e 100644
        logic [31:0] v;
        logic [31:0] old_word;
        xpic_tables start_tables;
-@@ -2103,6 +2228,44 @@ module xpic_tx_tb;
+@@ -2120,6 +2245,44 @@ module xpic_tx_tb;
        allow_h = entries(0, 7);
        allow_v = entries(0, 7);
        wait_dsp(100);

@@ -805,6 +805,23 @@ module xpic_tx_tb;
       fail($sformatf("bench: no sample for edge %0d stays on the written table entries", e));
     endfunction
 
+    // Stop the table stimulus through gaps, which it takes only where the history keeps the
+    // zero sample on known entries. Entry 0 must be allowed, so that gaps go on once the
+    // history is zero.
+    task automatic drain_table();
+      int gaps = gap_percent;
+      int zeros = 0;
+      gap_percent = 100;
+      for (int i = 0; i < 200 && zeros < taps; i++) begin
+        wait_dsp(1);
+        zeros = stream.x_valid[cycle] ? 0 : zeros + 1;
+      end
+      if (zeros < taps)
+        fail("bench: the table stimulus found no gaps on known entries");
+      gen_mode = GEN_IDLE;
+      gap_percent = gaps;
+    endtask
+
     // Modulator stimulus
     function automatic void next_sample(int e);
       bit valid;
@@ -1687,10 +1704,10 @@ module xpic_tx_tb;
       wait_dsp(300);
 
       // Let the history drain to zero around large coefficient steps, so every sample stays on known entries.
-      gen_mode = GEN_IDLE;
-      wait_dsp(4);
       allow_h = entries(0, 7) | entries(248, 255);
       allow_v = entries(0, 7) | entries(248, 255);
+      drain_table();
+      wait_dsp(4);
       for (int k = 0; k < taps; k++) begin
         write_tap(1'b0, k, 16'h7f7f);
         write_tap(1'b1, k, 16'h8080);
@@ -1698,7 +1715,7 @@ module xpic_tx_tb;
       settle();
       gen_mode = GEN_TABLE;
       wait_dsp(300);
-      gen_mode = GEN_IDLE;
+      drain_table();
       wait_dsp(4);
       for (int k = 0; k < taps; k++) begin
         write_tap(1'b0, k, 16'h0000);
