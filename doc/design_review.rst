@@ -334,12 +334,13 @@ flow scripts and the run records, with the figures of run 14's rebuilt database 
      - The route had no time bound, and the post-route and ECO stages counted a route below
        5,000 markers as converged.
      - serious
-     - One call to the router, to zero markers or to a budget of 12 passes
+     - One call to the router, to zero markers or to a budget of 13 passes
        (``route_passes``), after which the stage writes its database; a route converges
        only at zero markers in every stage; a route that ends at the budget has its markers
        read by type, layer and place (``scripts/marker_map.tcl``).
-     - Run 16: attempts B, D and E routed to the budget, markers of every pass in the
-       record; none converged
+     - Run 16: attempts B, D and E routed to the budget; run 17: attempt J to 13 passes
+       (1,805 markers), its database taken on to sign-off; markers of every pass in the
+       records; none converged
    * - W2
      - Repair after global routing repeated a step that stalled in run 07.
      - serious

@@ -1305,12 +1305,13 @@ steps.
 Detailed routing
 ~~~~~~~~~~~~~~~~
 
-The router runs in one call, to zero markers or to its budget of 12 passes
+The router runs in one call, to zero markers or to its budget of 13 passes
 (``route_passes``), whichever comes first, and the stage then writes its database. A route
 counts as converged only at zero markers, in the routed, post-route and ECO stages alike.
-Ten passes took 130 to 150 minutes at seven threads in run 16, and run 14 spent about 95
-minutes of ``make signoff`` outside the base route, so 12 passes, about 60 minutes of repair
-and incremental routing after them, and the ECO revision fit in six hours. The budget is a
+The 13 passes of run 17 took 3 hours at seven threads, the last three 17 to 32 minutes each
+because few of the router's windows are left to run side by side. Run 14 spent about 2 hours
+of ``make signoff`` outside the base route, so the route, the rest of the base revision and
+the ECO revision fit in six hours. The budget is a
 pass count rather than a time, so that a route repeats at a pinned thread count and a route
 that ends with markers still leaves a database for the later stages and the ECO. A time
 limit of 240 minutes (``FLOW_ROUTE_LIMIT``) only stops a route that hangs, and fails the
@@ -1326,10 +1327,18 @@ was stopped by the budget; its passes after the fourth took off 5 to 10% each. A
 flow as it stands, fell faster (51,850 to 6,246 over ten passes) and was stopped by the
 budget as well.
 What was left lies where the east vertical channels open into the centre beside the middle
-tables, and across those tables on met1 and met2 (above). The next attempt has to give the
-global router room there rather than more passes: thinning the logic at the inner mouths of
-the north and south channels as at the side channels, and keeping the overflow off the
-macros.
+tables, and across those tables on met1 and met2 (above).
+
+Run 17 placed in the routability mode with the north channels thinned as well (attempt J).
+The first global route overflowed in 999 cells against 1,793, setup on global routes before
+the repair was -5.6 ns against -16.3 ns, and the route fell to 1,805 markers after its 13
+passes, against 6,246 after ten. Ten more passes on that route left 1,688, so the route is
+bound by the inner mouths of the vertical channels beside the middle tables, where 1,462 of
+the markers lie (735 at the south-west one), and not by its pass count. Rows in the side
+channels and hard blockages in front of the mouths were tried at global routing and made the
+overflow worse, so neither is in the flow. The next attempt has to take wiring demand out of
+the mouths themselves: fewer nets between the vertical channels and the centre (about 290
+cross each of the busiest mouths, 106 um wide), or a netlist whose datapath needs less wire.
 
 Detours
 ~~~~~~~

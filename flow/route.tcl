@@ -10,7 +10,8 @@ set route_args [list -output_drc $report_dir/route_drc.rpt -verbose 1]
 # route that ends the budget with markers can be read by type, layer and place. A route converges
 # only at zero markers.
 step "detailed_route, at most $route_passes passes"
-detailed_route {*}$route_args -drc_report_iter_step 1 -droute_end_iter $route_passes
+# The router counts its passes from 0 and runs the last one it is given too
+detailed_route {*}$route_args -drc_report_iter_step 1 -droute_end_iter [expr {$route_passes - 1}]
 set markers [drt::detailed_route_num_drvs]
 step "detailed_route: $markers markers"
 write_stage routed_first

@@ -167,6 +167,6 @@ set legal_reach {1500 300}
 
 # Detailed routing
 # Passes of the detailed router before the stage writes its database, markers or not. At seven
-# threads ten passes took 130 to 150 minutes (run 16), so twelve keep make signoff of both
-# revisions within six hours; a pass count, unlike a time limit, repeats at a pinned thread count.
-set route_passes 12
+# threads 13 passes took about three hours (run 17), which keeps make signoff of both revisions
+# within six hours; a pass count, unlike a time limit, repeats at a pinned thread count.
+set route_passes 13

@@ -9,7 +9,7 @@ and OpenROAD Tcl flow.
 
 ![Placed xpic_tx: the macro ring, the datapath in the centre and the engine in the vertical channels](runs/xpic_tx_placed.png)
 
-The routed GDS of run 11b is drawn in `runs/xpic_tx_routed.png` (`make picture-routed`).
+The routed GDS of run 17, attempt J, is drawn in `runs/xpic_tx_routed.png` (`make picture-routed`).
 
 **Release 1.0, not signed off.** Release 1.0 is commit 505446b. Both revisions went
 through `make signoff` in run 14, from a clone of the repository with an empty build
@@ -35,14 +35,17 @@ one check fewer than run 11b because the lock comparison does not apply in a clo
 **Closure after release 1.0, open.** Revision 3 of the plan (`doc/plan.rst`, "Closure after
 release 1.0") is in the flow: each mode read alone, each corner extracted with the kit's
 rules, repair on global routes, the table read registers at their loads, global-route
-capacity held back over the rows only, and one detailed route to its end under a budget of
-150 minutes. Run 16 (`runs/r16_routing_attempts.rst`) routed the base revision in five
-attempts; none converged, so no sign-off figure changed and the table below still gives run
-14's. Attempt B fell from 56,734 to 8,353 markers in ten passes before its budget ran out
-(11,447 after five in run 14), and attempt E, the flow as committed, at 6,246 after ten
-passes, also stopped by its budget; what is left lies at the inner mouths of the east
-vertical channels and across the two middle tables, where global-route overflow crosses the
-macros (`runs/r16_markers_b.png`).
+capacity held back over the rows only, routability-driven placement, and one detailed route
+to zero markers or a budget of 13 passes. No route has converged. Run 16
+(`runs/r16_routing_attempts.rst`) carried three attempts to its 150-minute budget (best 6,246
+markers after ten passes). Run 17 (`runs/r17_routability.rst`) placed in the routability mode
+with the north channels thinned, which took the first global route from 1,793 to 999
+overflowing cells, and routed to 1,805 markers after 13 passes. Ten more passes on that route
+left 1,688. What is left lies at the inner mouths of the vertical channels beside the middle
+tables (`runs/r17_markers_j.png`). Run 17 then took that route through fill, GDS and the
+sign-off command in its build folder. That is not a `make signoff` from a clean checkout, so
+the table below gives run 17's figures beside run 14's where they differ, and
+`runs/signoff.csv` still holds run 14's.
 
 **Revisions.** The base revision truncates the table index. The ECO revision (patch
 `eco/xpic_index_round.patch`, stage `flow/eco.tcl`, configuration
@@ -60,31 +63,31 @@ um), which the locked limits now hold as a goal. The netlist has 44,514 cells,
 
 ## Targets and results
 
-Figures come from run 14 at commit 505446b, unless the row names another run. The
+Figures come from run 14 at commit 505446b, unless the row names another run (run 17: attempt J's unconverged route, `runs/r17_routability.rst`). The
 base revision's figures equal run 11b's.
 
 | target | specification | base revision | ECO revision | state |
 |---|---|---|---|---|
-| clk_dsp period at ss_100C_1v60 | 12.5 ns | setup -5.86 ns on extracted parasitics, 886 of 10,350 endpoints | -5.66 ns, 940 endpoints | open |
-| hold at every corner | 0 ns or better | -0.048 ns at tt, -0.037 ns at ff, 9 endpoints | -0.067 ns at tt, -0.049 ns at ff, 8 endpoints | open |
+| clk_dsp period at ss_100C_1v60 | 12.5 ns | setup -5.86 ns on extracted parasitics, 886 of 10,350 endpoints; run 17: -4.67 ns, 398 endpoints | -5.66 ns, 940 endpoints | open |
+| hold at every corner | 0 ns or better | -0.048 ns at tt, -0.037 ns at ff, 9 endpoints; run 17: -0.007 ns at ff, one endpoint | -0.067 ns at tt, -0.049 ns at ff, 8 endpoints | open |
 | latency, modulator to DAC | at most 12 cycles | 10 cycles | 10 cycles | met |
 | throughput | one sample per polarization per cycle | 1,000 samples per 1,000 cycles | the same | met |
 | adaptation pass | 512 x (TAPS + 1) cycles plus at most 16 | 1,039 at one tap (tail 15) | the same | met |
 | cells | about 40,000 estimated | 44,514 after synthesis, 468,283 um² placed and routed | 153 cells added to the base | recorded |
 | ECO size | at most 200 cells added and 500 moved | | 153 added (136 logic, 17 diodes), none moved, 577 nets routed again | met |
 | outline | 3:2, die area at most 2,975,304 um² | die 2103.58 x 1414.40 um, 2,975,304 um² | the same | met |
-| clk_dsp insertion, every corner | at most 3.5 ns | 3.706 ns at ss on extracted parasitics | 3.740 ns at ss | open |
-| clk_dsp skew, every corner | within 0.6 ns | 0.819 ns at ss, 0.431 at tt, 0.253 at ff | 0.855 ns at ss, 0.447 at tt, 0.263 at ff | open |
+| clk_dsp insertion, every corner | at most 3.5 ns | 3.706 ns at ss on extracted parasitics; run 17: 3.770 ns | 3.740 ns at ss | open |
+| clk_dsp skew, every corner | within 0.6 ns | 0.819 ns at ss, 0.431 at tt, 0.253 at ff; run 17: 0.637 ns at ss, 0.347 at tt | 0.855 ns at ss, 0.447 at tt, 0.263 at ff | open |
 | port registers against the mean arrival | the command's window | pass | pass | met |
-| global routing on met1 to met4 | no overflow | 476 overflowing gcells, none in the centre; run 16 (commit 281be55, holdback over the rows): 1,623 after the repair | the base's route | open |
-| detailed routing | clean | 11,447 markers after five passes, stopped at the gate; 826 antenna nets; run 16: 8,353 after ten passes, stopped by the 150-minute budget (attempt B); 6,246 after ten in attempt E, the committed flow | 12,732 markers of the router's checker on the base route with 577 nets routed again; 816 antenna nets | open |
-| DRC and LVS | clean | DRC 3,589 markers; LVS 252 shorts, 11 wires at a table's edge | DRC 3,685 markers; LVS 327 shorts, the same 11 wires | open |
+| global routing on met1 to met4 | no overflow | 476 overflowing gcells, none in the centre; run 17 (commit e3f87b5): 1,164 after the repair | the base's route | open |
+| detailed routing | clean | 11,447 markers after five passes, stopped at the gate; 826 antenna nets; run 17: 1,805 after 13 passes, at the budget, 3,725 in sign-off's check, 797 antenna nets | 12,732 markers of the router's checker on the base route with 577 nets routed again; 816 antenna nets | open |
+| DRC and LVS | clean | DRC 3,589 markers; LVS 252 shorts, 11 wires at a table's edge; run 17: DRC 2,406, LVS 53 shorts and 39 wires at a table's edge | DRC 3,685 markers; LVS 327 shorts, the same 11 wires | open |
 | power on the workload | | 94.1 mW, with the SRAMs' assumed 3 mW each | 94.1 mW | estimate |
 | static IR drop | within 3% per rail | 0.31% VDD, 0.33% VSS | 0.31% VDD, 0.33% VSS | met |
 | testbench, coverage, mutants | sign-off bars | pass; mutant 93 survives, listed in the design review | pass, the same survivor | met |
-| testbench at one, two and three taps | every test | every run passes (`make bench-taps`) | not run on the patched sources | met |
+| testbench at one, two and three taps | every test | every run passes (`make bench-taps`) | every run passes on the patched sources | met |
 | scan chains | eight, seven on clk_dsp | 7 x 696 or 697 flops and 131 on clk_reg, shift simulated on the final netlist | the base's chains, shift simulated | met |
-| floorplan check | the plan's budgets | nine items miss (`signoff/pending`), placement of commit 281be55 in CI | the base's placement | open |
+| floorplan check | the plan's budgets | nine items miss (`signoff/pending`), placement of commit e3f87b5 | the base's placement | open |
 
 ## Using the repository
 
@@ -105,7 +108,7 @@ The test command is `bash .ci/run`, which runs `make ci`. You need:
 | `make check-floorplan` | the placed design against the floorplan and scan plan |
 | `make early` | sign-off's constraint checks on the placed database |
 | `make ci` | all of the above, as continuous integration runs it (about 17 minutes) |
-| `make route` | the flow on through the clock tree, global routing and detailed routing |
+| `make route` | the flow on through the clock tree, global routing and detailed routing (13 passes at most, about three hours) |
 | `make signoff` | both revisions to GDS, then the sign-off command and the own checks on each (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 | `make eco` | the ECO revision: patched sources, their synthesis, the ECO stage on the base database and its cell count |
 | `make eco-bench` | the testbench runs on the patched sources, the index rounding cases included |
