@@ -1148,15 +1148,36 @@ the rounded bit.
 
 New cells start at the old drivers and are pulled towards the cells that they connect to.
 The fill within 30 um of them is taken out, they are legalized with every other cell
-locked, at most 60 um from their start, and the rows are filled again. The nets whose pins
-changed lose their wires and are routed again by incremental global routing and three passes
-of the detailed router. On a routed database those passes work on the nets without wires
-alone, while later ones would rip up every net that the base route left with a marker.
-Because the first passes also leave the wires of other nets in place, a new cell can land
-under a wire that it then shorts. The nets that share a marker with a rerouted net, clock
-nets apart, therefore lose their wires too and are routed again, for at most two more
-rounds. A diode then goes beside each gate pin that the antenna check still finds on the
-rerouted nets, and they are routed once more in the same way.
+locked, at most 60 um from their start, and the rows are filled again. Where that finds no
+site, the fill is taken out as far as the 60 um window reaches and the legalization is tried
+once more, still with every other cell locked. The rounding bit is made by two ``xor2_1``
+cells rather than one ``xor3_2``: the ``xor3_2`` is 20 sites wide, and with run 17's
+placement the widest free stretch within reach of ``u_predistort_v.u_index``, fill taken
+out, was 14 sites (run 18).
+
+The nets whose pins changed, and the nets whose met1 or li1 wires cross a new cell, lose
+their wires and are routed again by incremental global routing and the detailed router.
+On a converged base route the router runs three passes, which work on the nets without
+wires alone, while later ones would rip up every net in a marker. Because the first passes
+also leave the wires of other nets in place, a new cell can land under a wire that it then
+shorts. The nets that share a marker with a rerouted net, and not one that the base route
+already had, clock nets apart, therefore lose their wires too and are routed again, for at
+most two more rounds. On a base route that ended with markers those rounds double the
+markers (runs 13b and 13c; run 18's trial on run 17's route went from 4,837 markers after
+three passes to 10,323 after one round of 554 nets). There the router runs seven passes,
+whose later passes rip up and repair every net in a marker, base nets too. In that trial the
+seven took 33 minutes to 1,850 markers, against the 1,805 that run 17's base route left, and
+the eighth had not ended after ten minutes; the base route's last passes took 27 to 38
+minutes each.
+
+A diode then goes beside each gate pin that the antenna check still finds on the rerouted
+nets. The stage takes out the fill within 30 um of the pin and puts the diode on the free
+sites nearest the pin itself, at most 10 um away, or leaves it out and says so; the
+cell count check fails on any added diode farther than 10 um from a gate pin of its net. In
+run 14 the legalizer placed all diodes at once, and when one found no site within 60 um the
+retry with a 240 um window put it 663.5 um from its pin. Why no nearer site was free was not
+established, because run 14's database was not kept. The diodes' nets are then routed once
+more in the same way.
 
 Closure after release 1.0
 -------------------------

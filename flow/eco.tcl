@@ -16,23 +16,57 @@ set fill_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
 # Farthest that legalization may move a new cell, and the fill taken out round the new cells, in um
 set eco_window 60
 set fill_margin 30
-# Stop the detailed router after its third pass. On a routed database its first three passes
-# route and repair only the nets without wires, and later ones rip up any net with a marker,
-# the base route's nets too.
+# On a converged base route, stop the detailed router after its third pass. On a routed database
+# its first three passes route and repair only the nets without wires, and later ones rip up any
+# net with a marker, the base route's nets too.
 set eco_route_iterations 2
 set clash_rounds 2
 
-# Clear clashes only on a converged base route, one with zero markers. On one that did not, the base nets
-# already sit in markers, and rerouting the neighbours of the changed nets doubled the markers
-# (runs 13b and 13c, 13,451 to 27,153 after one round).
+# The base route's own markers, which a clash round leaves out: it reroutes only the nets of
+# markers that the base route did not have
 set base_report $base_dir/reports/route_drc.rpt
 if {![file exists $base_report]} {
   puts "eco: ERROR no detailed-routing report of the base revision at $base_report"
   exit 1
 }
-set base_markers [llength [regexp -all -inline -line {^violation type} [exec cat $base_report]]]
-if {$base_markers > 0} { set clash_rounds 0 }
-puts "eco: the base route left $base_markers markers, so $clash_rounds clash rounds"
+# The markers of a router report, each as its key (type, corners and layer) and the names of
+# the nets in it
+proc read_markers {file} {
+  set report [open $file]
+  set markers [lrange [split [string map {"violation type:" \x01} [read $report]] \x01] 1 end]
+  close $report
+  set read {}
+  foreach marker $markers {
+    if {![regexp {^\s*(\S+).*bbox = \(([^)]*)\) - \(([^)]*)\) on Layer (\S+)} $marker -> type low high layer]} {
+      puts "eco: ERROR unparsed marker in $file: [string range $marker 0 200]"
+      exit 1
+    }
+    set key [list $type [string map {" " ""} $low] [string map {" " ""} $high] $layer]
+    lappend read [list $key [lmap {- name} [regexp -all -inline {net:(\S+)} $marker] { set name }]]
+  }
+  return $read
+}
+set base_marker_keys {}
+set base_markers 0
+foreach marker [read_markers $base_report] {
+  dict set base_marker_keys [lindex $marker 0] 1
+  incr base_markers
+}
+# On a base route that did not converge, rerouting the neighbours of the changed nets in markers
+# doubled the markers: runs 13b and 13c went from 13,451 to 27,153 after one round, and run 18's
+# trial on run 17's route, with the base route's markers left out, from 4,837 after three passes
+# to 10,323 after one round of 554 nets. There the ECO runs seven passes of the router, whose
+# later passes rip up and repair every net in a marker, base nets too. In that trial the seven
+# took 33 minutes to 1,850 markers (run 17's base route: 1,805), and the eighth had not ended
+# after ten minutes, as the base route's last passes took 27 to 38 minutes each.
+set eco_route_passes 7
+if {$base_markers > 0} {
+  set clash_rounds 0
+  set eco_route_iterations [expr {$eco_route_passes - 1}]
+}
+puts "eco: the base route left $base_markers markers, so $clash_rounds clash rounds and [expr {$eco_route_iterations + 1}] passes of the router"
+# Farthest that a diode may stand from the gate pin that it protects, in um
+set diode_reach 10.0
 
 # Output functions of a cell master as Tcl expressions over the array v, empty for a register
 proc cell_functions {master} {
@@ -278,6 +312,13 @@ proc detailed_passes {} {
   set category [$::block findMarkerCategory DRC]
   if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
   detailed_route -output_drc $::report_dir/eco_route_drc.rpt -droute_end_iter $::eco_route_iterations -verbose 1
+  set inherited 0
+  set markers [read_markers $::report_dir/eco_route_drc.rpt]
+  foreach marker $markers {
+    if {[dict exists $::base_marker_keys [lindex $marker 0]]} { incr inherited }
+  }
+  puts "eco: [llength $markers] markers after the ECO's route, $inherited of them as the base route left them"
+  return $markers
 }
 
 # Signal nets whose wires on li1 or met1, or whose vias down to them, cross the given cells.
@@ -337,17 +378,15 @@ proc route_nets {nets} {
   detailed_passes
 }
 
-# Nets that share a marker of the router with a rerouted net, clock and supply nets apart
+# Nets that share a marker of the router with a rerouted net, clock and supply nets apart,
+# in markers that the base route did not have
 proc clashing_nets {} {
   set names {}
   foreach net $::rerouted { dict set names [$net getName] 1 }
-  set report [open $::report_dir/eco_route_drc.rpt]
-  set markers [lrange [split [string map {"violation type:" \x01} [read $report]] \x01] 1 end]
-  close $report
   set clashing {}
-  foreach marker $markers {
-    set sources [regexp -all -inline {net:(\S+)} $marker]
-    set sources [lmap {- name} $sources { set name }]
+  foreach marker [read_markers $::report_dir/eco_route_drc.rpt] {
+    lassign $marker key sources
+    if {[dict exists $::base_marker_keys $key]} continue
     set touched 0
     foreach name $sources {
       if {[dict exists $names $name]} { set touched 1 }
@@ -374,6 +413,78 @@ proc clear_clashes {} {
     route_nets $clashing
   }
   puts "eco: [llength [clashing_nets]] nets left in markers with the rerouted nets"
+}
+
+# Occupied stretches of the rows within reach of the given points, {x y} in dbu: a dict from a
+# row's lower edge to its segments and to the stretches taken by placed cells. A tie cell takes
+# one site more on each side, as the legalizer's padding gives it.
+proc row_occupancy {points reach} {
+  set ::rows_at {}
+  set ::taken_at {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set near 0
+    foreach point $points {
+      lassign $point x y
+      if {[$box yMax] >= $y - $reach && [$box yMin] <= $y + $reach && [$box xMax] >= $x - $reach && [$box xMin] <= $x + $reach} { set near 1 }
+    }
+    if {!$near} continue
+    set ::row_height [$box dy]
+    dict lappend ::rows_at [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+    dict set ::taken_at [$box yMin] {}
+  }
+  if {![dict size $::rows_at]} { return 0 }
+  set pad [[[lindex [$::block getRows] 0] getSite] getWidth]
+  foreach inst [$::block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set extra [expr {[[$inst getMaster] getName] eq $::tie_master ? $pad : 0}]
+    dict for {y segments} $::rows_at {
+      if {[$box yMin] < $y + $::row_height && [$box yMax] > $y} {
+        occupy $y [expr {[$box xMin] - $extra}] [expr {[$box xMax] + $extra}]
+      }
+    }
+  }
+  return [dict size $::rows_at]
+}
+
+proc occupy {y x0 x1} {
+  if {[dict exists $::taken_at $y]} { dict lappend ::taken_at $y [list $x0 $x1] }
+}
+
+# The free place for a cell of the given master nearest the point {x y} in dbu, within reach:
+# its corner, orientation and distance from the point, or an empty list
+proc free_site_near {x y master reach} {
+  set width [$master getWidth]
+  set best ""
+  dict for {row_y segments} $::rows_at {
+    set dy [expr {abs($row_y + $::row_height / 2 - $y)}]
+    if {$dy > $reach} continue
+    set taken [lsort -integer -index 0 [dict get $::taken_at $row_y]]
+    foreach segment $segments {
+      lassign $segment sx0 sx1 site orient
+      # Walk the free gaps of the segment
+      set free_from $sx0
+      foreach stretch [concat $taken [list [list $sx1 $sx1]]] {
+        lassign $stretch t0 t1
+        set gap_end [expr {min($t0, $sx1)}]
+        if {$gap_end - $free_from >= $width} {
+          set low [expr {$sx0 + (($free_from - $sx0 + $site - 1) / $site) * $site}]
+          set high [expr {$sx0 + (($gap_end - $width - $sx0) / $site) * $site}]
+          if {$high >= $low} {
+            set want [expr {$sx0 + round(double($x - $width / 2 - $sx0) / $site) * $site}]
+            set px [expr {min(max($want, $low), $high)}]
+            set distance [expr {abs($px + $width / 2 - $x) + $dy}]
+            if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 3])} {
+              set best [list $px $row_y $orient $distance]
+            }
+          }
+        }
+        set free_from [expr {max($free_from, $t1)}]
+      }
+    }
+  }
+  return $best
 }
 
 # Find the four index instances by their square registers
@@ -596,8 +707,12 @@ foreach {owner target} $targets {
 
   # Round up when bit 14 is set: the carry into index bit b is the rounding bit with every
   # index bit below b set
+  # Two xor2 cells rather than one xor3: an xor3_2 is 20 sites wide, and the widest free
+  # stretch within reach of u_predistort_v.u_index, fill taken out, was 14 (run 18)
+  set round_half [add_net ${prefix}_round_half]
+  add_cell xor2_1 ${prefix}_round_xor_half [list A [dict get $square_i 14] B [dict get $square_q 14] X $round_half]
   set round [add_net ${prefix}_round]
-  add_cell xor3_2 ${prefix}_round_xor [list A [dict get $square_i 14] B [dict get $square_q 14] C $carry_net X $round]
+  add_cell xor2_1 ${prefix}_round_xor [list A $round_half B $carry_net X $round]
   lappend rerouted [dict get $square_i 14] [dict get $square_q 14]
   set ones4 [add_net ${prefix}_ones4]
   add_cell and4_1 ${prefix}_ones4_and [list A [dict get $index_true 0] B [dict get $index_true 1] C [dict get $index_true 2] D [dict get $index_true 3] X $ones4]
@@ -736,8 +851,24 @@ puts "eco: [clear_fill $boxes] fill cells taken out"
 
 step "detailed_placement"
 if {![legalize $eco_cells]} {
-  puts "eco: ERROR the new cells found no legal sites within $eco_window um"
-  exit 1
+  # Where the whitespace round an instance is short, take out the fill as far as the window
+  # reaches and try again, before the window grows
+  set wide_boxes [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    set grow [expr {$eco_window - $fill_margin}]
+    list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]
+  }]
+  puts "eco: the new cells found no legal sites within $eco_window um, so [clear_fill $wide_boxes] more fill cells are taken out"
+  foreach inst $eco_cells { $inst setLocation {*}[dict get $places $inst] }
+  if {![legalize $eco_cells]} {
+    puts "eco: ERROR the new cells found no legal sites within $eco_window um"
+    foreach inst $eco_cells {
+      if {![$inst isPlaced]} continue
+      lassign [dict get $places $inst] px py
+      puts [format "eco: %s starts at (%.2f, %.2f)" [$inst getName] [um $px] [um $py]]
+    }
+    exit 1
+  }
 }
 set farthest 0.0
 foreach inst $eco_cells {
@@ -767,7 +898,14 @@ clear_clashes
 step "check_antennas"
 global_route -start_incremental -allow_congestion
 set diodes {}
+set diode_pins {}
 set failing {}
+# The diodes need a second detailed route in this session, and there the router works from its
+# own copy of the first route's wires. On a base route that did not converge, run 18's trial on
+# run 17's route put 22 diodes beside the gates of 18 nets and left 2 nets over their ratio,
+# but the second route went from 6,716 markers after its first pass to 3,521 after seven,
+# against 1,850 before it. There the nets stay over their ratio, listed by name.
+set diode_route [expr {$base_markers == 0}]
 set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
 foreach net $rerouted {
   if {[check_antennas -net [$net getName] -report_file $report_dir/eco_antenna_net.rpt] == 0} continue
@@ -777,35 +915,65 @@ foreach net $rerouted {
     puts "eco: ERROR no violating pin read from the antenna report of [$net getName]"
     exit 1
   }
+  if {!$diode_route} continue
   foreach iterm $pins {
     lassign [$iterm getAvgXY] - x y
     set inst [add_cell diode_2 eco_diode[llength $diodes] [list DIODE $net]]
     lappend diodes $inst
-    $inst setLocation [expr {$x - [$diode_master getWidth] / 2}] [expr {$y - [$diode_master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
+    dict set diode_pins $inst [list $iterm $x $y]
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [llength $failing] rerouted nets over their antenna ratio, [llength $diodes] diodes added"
+if {$diode_route} {
+  puts "eco: [llength $failing] rerouted nets over their antenna ratio, [llength $diodes] diodes added"
+} else {
+  puts "eco: [llength $failing] rerouted nets over their antenna ratio, left without diodes because the base route did not converge"
+  foreach net $failing { puts "eco: over its antenna ratio: [$net getName]" }
+}
 if {[llength $diodes]} {
-  # Clear the fill as far round each diode as round the new cells. A box of 10 by 3 um left
-  # no free site in reach for one of them (run 13d, DPL-0036).
+  # Clear the fill as far round each gate pin as round the new cells, then put each diode on
+  # the free sites nearest its pin. The legalizer placed all diodes at once in run 14, and
+  # when one found no site within its window, the retry with a window of 240 um put that
+  # one 663.5 um from its pin.
   set boxes {}
   foreach inst $diodes {
-    lassign [inst_box $inst] x0 y0 x1 y1
-    lappend boxes [list [expr {$x0 - $fill_margin}] [expr {$y0 - $fill_margin}] [expr {$x1 + $fill_margin}] [expr {$y1 + $fill_margin}]]
+    lassign [dict get $diode_pins $inst] - x y
+    lappend boxes [list [expr {[um $x] - $fill_margin}] [expr {[um $y] - $fill_margin}] [expr {[um $x] + $fill_margin}] [expr {[um $y] + $fill_margin}]]
   }
   clear_fill $boxes
-
-  # Try a wider window before giving the diodes up. Without them the nets are still routed
-  # again, and stay over their ratio like the base revision's.
-  set wide [expr {4 * $eco_window}]
-  if {![legalize $diodes] && ![legalize $diodes $wide]} {
-    puts "eco: the [llength $diodes] diodes found no legal sites within $wide um and are taken out"
-    set eco_cells [lmap inst $eco_cells { expr {$inst in $diodes ? [continue] : $inst} }]
-    foreach inst $diodes { odb::dbInst_destroy $inst }
-    set diodes {}
+  set row_ys {}
+  foreach inst $diodes {
+    lassign [dict get $diode_pins $inst] - x y
+    dict set row_ys [list $x $y] 1
+  }
+  set occupancy [row_occupancy [dict keys $row_ys] [dbu $diode_reach]]
+  set placed {}
+  foreach inst $diodes {
+    lassign [dict get $diode_pins $inst] iterm x y
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set site [free_site_near $x $y $diode_master [dbu $diode_reach]]
+    if {$site eq ""} {
+      puts "eco: no free site within $diode_reach um of $pin, so [$inst getName] is taken out and its net stays over its ratio"
+      set eco_cells [lmap cell $eco_cells { expr {$cell eq $inst ? [continue] : $cell} }]
+      odb::dbInst_destroy $inst
+      continue
+    }
+    lassign $site px py orient distance
+    $inst setOrient $orient
+    $inst setLocation $px $py
+    $inst setPlacementStatus PLACED
+    occupy $py $px [expr {$px + [$diode_master getWidth]}]
+    lappend placed $inst
+    puts [format "eco: %s beside %s, %.2f um from its pin" [$inst getName] $pin [um $distance]]
+  }
+  set diodes $placed
+  # Legalize the diodes where they stand, so that the legalizer reads the rows again before it
+  # fills them: it keeps the rows of its last run, and the fill cells placed after that run
+  # were filled over again (5,009 overlaps in run 18's trial)
+  if {[llength $diodes] && ![legalize $diodes 1]} {
+    puts "eco: ERROR the diodes are not on legal sites"
+    exit 1
   }
   filler_placement $fill_masters
   global_connect
@@ -817,7 +985,7 @@ if {[llength $diodes]} {
   set rerouted [lsort -unique $rerouted]
 }
 global_route -end_incremental -allow_congestion
-if {[llength $failing]} {
+if {[llength $diodes]} {
   step "detailed_route for the diodes"
   detailed_passes
   clear_clashes
@@ -850,9 +1018,11 @@ set ::clock_tree_built 1
 extract_corners $build_dir/final
 set reload_final {foreach corner $::loaded_corners { read_spef -corner $corner $::build_dir/final_$corner.spef }}
 set report [open $report_dir/eco_timing.txt w]
-if {[file exists $base_dir/reports/repaired_timing.txt]} {
-  puts $report [string trimright [string map {repaired base} [exec cat $base_dir/reports/repaired_timing.txt]]]
+if {![file exists $base_dir/reports/repaired_timing.txt]} {
+  puts "eco: ERROR no timing report of the base revision at $base_dir/reports/repaired_timing.txt"
+  exit 1
 }
+puts $report [string trimright [string map {repaired base} [exec cat $base_dir/reports/repaired_timing.txt]]]
 foreach mode {func shift} {
   read_mode $mode $reload_final
   puts $report [format "eco %s: worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns" $mode \

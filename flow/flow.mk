@@ -208,7 +208,7 @@ eco_sources := design.json scripts/run_bench.sh scripts/run_reset_x.sh $(wildcar
 eco_env := FLOW_THREADS=$(FLOW_THREADS) BUILD_DIR=$(ECO_BUILD) BASE_BUILD_DIR=$(FLOW_BUILD)
 flow_inputs_eco := flow/eco.tcl flow/wires.tcl flow/stream.py $(flow_common) $(flow_sdc) $(FLOW_BUILD)/final.odb $(ECO_BUILD)/kit/xpic_tx.lyt
 
-.PHONY: eco eco-sources eco-synth eco-stage eco-bench check-eco
+.PHONY: eco eco-sources eco-synth eco-stage eco-bench eco-bench-taps check-eco
 
 # The ECO synthesis runs this file again with the ECO folder as its build folder
 ifneq ($(abspath $(ECO_BUILD)),$(abspath $(FLOW_BUILD)))
@@ -250,6 +250,10 @@ $(ECO_BUILD)/final.odb $(ECO_BUILD)/xpic_tx.gds &: $(ECO_BUILD)/eco.inputs
 eco-bench: $(ECO_BUILD)/src/design.json
 	bash $(ECO_BUILD)/src/scripts/run_bench.sh
 	bash $(ECO_BUILD)/src/scripts/run_bench.sh --sram-x
+
+# Run the testbench on the patched copy at one, two and three taps
+eco-bench-taps: $(ECO_BUILD)/src/design.json
+	@status=0; for taps in 1 2 3; do TAPS=$$taps bash $(ECO_BUILD)/src/scripts/run_bench.sh || status=1; done; exit $$status
 
 # Count the cells that the ECO added and moved against the base database
 check-eco: $(ECO_BUILD)/final.odb

@@ -75,6 +75,48 @@ puts "count_eco: fill cells $fill_base in the base, $fill_eco in the ECO"
 verdict "cells added" [expr {[llength $added] <= $cells_added_limit}] "[llength $added] (at most $cells_added_limit)"
 verdict "cells moved" [expr {[llength $moved] <= $cells_moved_limit}] "[llength $moved] (at most $cells_moved_limit)"
 verdict "cells removed" [expr {[llength $removed] == 0}] "[llength $removed]"
+
+# Every added diode stands beside a gate pin of its net: the nearest input pin of another cell
+# on the net, from the diode's centre, no farther than diode_reach
+set diode_reach 10.0
+set far_diodes 0
+set diodes 0
+foreach name $added {
+  set inst [$blocks(eco) findInst $name]
+  set master [$inst getMaster]
+  if {![string match *diode* [$master getName]]} continue
+  incr diodes
+  set iterm [$inst findITerm DIODE]
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  if {$net eq "NULL"} {
+    puts "count_eco: diode $name is on no net"
+    incr far_diodes
+    continue
+  }
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest ""
+  foreach other [$net getITerms] {
+    if {[$other getInst] eq $inst || ![$other isInputSignal]} continue
+    if {[string match *diode* [[[$other getInst] getMaster] getName]]} continue
+    lassign [$other getAvgXY] ok px py
+    if {!$ok} continue
+    set distance [expr {(abs($px - $cx) + abs($py - $cy)) / double([$blocks(eco) getDbUnitsPerMicron])}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+    }
+  }
+  if {$nearest eq ""} {
+    puts "count_eco: diode $name has no gate pin on [$net getName]"
+    incr far_diodes
+    continue
+  }
+  lassign $nearest distance pin
+  puts [format "count_eco: diode %s is %.2f um from %s" $name $distance $pin]
+  if {$distance > $diode_reach} { incr far_diodes }
+}
+verdict "diodes beside their gates" [expr {$far_diodes == 0}] "$far_diodes of $diodes added diodes farther than $diode_reach um from a gate pin of their net"
 puts "count_eco: [llength $resized] cells resized"
 
 if {$failures} {

@@ -71,6 +71,12 @@ else
   echo "test_own_checks: FAIL, eco_count_over does not reject 501 moved cells"
   failures=$((failures + 1))
 fi
+if grep "FAIL diodes beside their gates: 1 of 1 added diodes farther than" "$work/eco_count_over.log"; then
+  echo "test_own_checks: PASS, eco_count_over rejects the diode far from its gate"
+else
+  echo "test_own_checks: FAIL, eco_count_over does not reject the diode 400 um from its gate"
+  failures=$((failures + 1))
+fi
 
 if [ "$failures" -ne 0 ]; then
   echo "test_own_checks: FAIL, $failures checks did not reject their bad input"

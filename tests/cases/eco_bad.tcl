@@ -1,12 +1,12 @@
-# ECO that adds and moves too many cells
+# ECO that adds and moves too many cells, and puts a diode far from the gates of its net
 
-# Add 201 buffers beside the first placed cell
+# Add 200 buffers beside the first placed cell, 201 cells with the diode below
 set master [[$block getDataBase] findMaster sky130_fd_sc_hd__buf_1]
 foreach inst [$block getInsts] {
   if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} break
 }
 lassign [$inst getLocation] x y
-for {set index 0} {$index < 201} {incr index} {
+for {set index 0} {$index < 200} {incr index} {
   set buffer [odb::dbInst_create $block $master eco_bad_buffer$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -22,3 +22,21 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {$x + 460}] $y
   incr moved
 }
+
+# Put a diode on the net of a placed cell's first input, 400 um to its right
+set diode [odb::dbInst_create $block [[$block getDataBase] findMaster sky130_fd_sc_hd__diode_2] eco_bad_diode]
+set gate ""
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock] || [string match eco_bad_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set gate $iterm
+      break
+    }
+  }
+  if {$gate ne ""} break
+}
+[$diode findITerm DIODE] connect [$gate getNet]
+lassign [$inst getLocation] x y
+$diode setLocation [expr {$x + 400000}] $y
+$diode setPlacementStatus PLACED
