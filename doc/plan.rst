@@ -1335,7 +1335,7 @@ of ``make signoff`` outside the base route, so the route, the rest of the base r
 the ECO revision fit in six hours. The budget is a
 pass count rather than a time, so that a route repeats at a pinned thread count and a route
 that ends with markers still leaves a database for the later stages and the ECO. A time
-limit of 240 minutes (``FLOW_ROUTE_LIMIT``) only stops a route that hangs, and fails the
+limit of 360 minutes (``FLOW_ROUTE_LIMIT``) only stops a route that hangs, and fails the
 stage. The markers of every pass are written to ``reports/route_drc.rpt-*``, which
 ``scripts/marker_map.tcl`` counts by type, layer and place and ``scripts/marker_picture.py``
 draws. Antenna repair, repair after routing and the ECO's clash rounds run only on a

@@ -128,8 +128,9 @@ $(FLOW_BUILD)/grouted.odb: $(FLOW_BUILD)/grouted.inputs
 	$(call flow_openroad,grouted,flow/groute.tcl)
 
 # The detailed route ends at its pass budget (route_passes in the settings). The time limit only
-# stops a route that hangs, and fails the stage.
-FLOW_ROUTE_LIMIT ?= 240
+# stops a route that hangs, and fails the stage. Run 17's route took 189 minutes at seven threads,
+# and run 18's was still in its twelfth pass after 200 minutes at ten.
+FLOW_ROUTE_LIMIT ?= 360
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.inputs
 	@status=0; timeout --signal=TERM $(FLOW_ROUTE_LIMIT)m bash -c '$(call flow_openroad,routed,flow/route.tcl)' || status=$$?; \
 	if [ $$status -eq 124 ]; then echo "FAIL detailed route stopped by its time limit of $(FLOW_ROUTE_LIMIT) minutes"; fi; exit $$status
