@@ -371,10 +371,15 @@ flow scripts and the run records, with the figures of run 14's rebuilt database 
      - The two new repair steps add cells beside the index logic, whose whitespace the ECO
        needs, and one ECO diode of run 14 went 663.5 um from its pin.
      - moderate
-     - Every legalization pads the index logic by two sites on each side; the ECO's
-       legalization changes were not made.
-     - The floorplan check on run 16's attempt C placement: density beside the four index
-       instances 65.2 to 67.3% against 55%. Open.
+     - Every legalization pads the index logic by two sites on each side. The ECO stage
+       takes the fill out as far as its window before it gives up a cell, builds the
+       rounding bit from two ``xor2_1`` where the ``xor3_2`` found no 20 free sites, and
+       puts each diode on the free sites within 10 um of its gate pin, which the cell count
+       check holds.
+     - Run 18: density beside the four index instances 55.9 to 80.9% against 55%, open;
+       the ECO placed its 140 cells with none moved. In the trial on run 17's route, 22
+       diodes stood 1.8 to 6.6 um from their pins; in run 18 the stage put in none, since
+       the base route did not converge.
 
 Findings left open
 ------------------

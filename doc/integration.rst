@@ -5,7 +5,7 @@ Integration guide
 sits between the modulator and the DAC interface, with the observation receiver as its
 third neighbour, and is delivered as a hard block in sky130hd. Its die is 2103.58 x
 1414.40 um, fixed at RTL freeze, and holds eight SRAM macros of the kit and 44,514
-standard cells after synthesis in run 11. The block has its own clock tree, scan chains
+standard cells after synthesis (runs 11 to 18). The block has its own clock tree, scan chains
 and power grid. Its signals use met1 to met4, and its met5 straps belong to the chip
 grid. What the ports and registers do is given in the interface specification, and the
 design plan derives the floorplan, clocking and budgets.
@@ -28,7 +28,7 @@ Pins are 0.3 um wide, reach 2 um into the die and stand two routing tracks apart
 groups are placed in the order of ``flow/pin_order.tcl``, west to east on the north and
 south edges and south to north on the west and east edges, and a bus from its highest
 bit down, so ``mod_h[23]`` lies south of ``mod_h[0]``. The spans below are the pin
-centres in run 11.
+centres in run 11, and run 18's ``xpic_tx_pins.csv`` gives the same.
 
 .. list-table::
    :header-rows: 1
@@ -194,11 +194,14 @@ driving every data input and a load of 20 fF on every output. Every data port is
 registered next to its edge, so the port paths inside the block are a register, its
 buffers and the wire to the pin.
 
-The timing models of run 11 give the figures below. They were written from its routed
-database after five passes of detailed routing, which left 11,447 markers and had no
+The timing models of run 18 (release 1.1, base revision) give the figures below, as
+``scripts/handoff_figures.py`` reads them from the views. They were written from the routed
+database after the detailed route's budget of 13 passes, which left 1,941 markers, with no
 repair after routing, so read them as the scale of each budget and take the models
 themselves for timing. Every arc counts from the block's clock pin and so includes the
-block's own insertion delay. Clock to output is given at a load of 20 fF.
+block's own insertion delay. A setup or hold figure is the largest value over every pin of
+the group and every entry of its tables. Clock to output is read at the first clock slew of
+each table and at a load of 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -208,36 +211,39 @@ block's own insertion delay. Clock to output is given at a load of 20 fF.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_dsp`` insertion, min to max
-     - 2.634 to 3.561
-     - 1.464 to 1.952
-     - 0.978 to 1.248
+     - 2.760 to 3.560
+     - 1.543 to 1.946
+     - 1.021 to 1.257
    * - ``clk_reg`` insertion, min to max
-     - 0.674 to 0.772
-     - 0.381 to 0.447
-     - 0.263 to 0.309
+     - 0.686 to 0.774
+     - 0.390 to 0.446
+     - 0.269 to 0.307
    * - modulator inputs, worst setup and hold
-     - -1.480, 2.628
-     - -0.892, 1.470
-     - -0.618, 0.967
+     - -1.736, 2.894
+     - -1.035, 1.607
+     - -0.707, 1.032
    * - observation inputs, worst setup and hold
-     - -2.411, 3.107
-     - -1.386, 1.724
-     - -0.904, 1.103
+     - -2.354, 3.171
+     - -1.333, 1.749
+     - -0.875, 1.126
    * - register port inputs, worst setup and hold
-     - 0.212, 0.468
-     - 0.022, 0.300
-     - -0.030, 0.216
+     - 2.475, 0.416
+     - 1.232, 0.266
+     - 0.691, 0.194
    * - DAC outputs, clock to output
-     - 3.805 to 4.778
-     - 2.052 to 2.571
-     - 1.346 to 1.658
+     - 4.137 to 5.076
+     - 2.227 to 2.724
+     - 1.450 to 1.743
    * - register port outputs, clock to output
-     - 1.752 to 2.411
-     - 0.943 to 1.273
-     - 0.626 to 0.823
+     - 1.773 to 2.498
+     - 0.956 to 1.320
+     - 0.636 to 0.850
 
-At ss_100C_1v60 the ``clk_dsp`` insertion of run 11 reaches 3.561 ns against the 3.5 ns
-limit, and the arrivals spread over 0.927 ns against the 0.6 ns of skew allowed.
+The ECO revision's models of run 18 differ from these by at most 0.010 ns.
+
+At ss_100C_1v60 the ``clk_dsp`` insertion in the model reaches 3.560 ns against the 3.5 ns
+limit. The block's own clock tree check, on the sign-off parasitics of the same run, gives
+3.132 to 3.776 ns at the registers and macros, 0.644 ns of skew against the 0.6 ns allowed.
 
 Power
 -----
@@ -260,8 +266,9 @@ The requirements allow a static drop of 3% per rail (54 mV at 1.8 V) for the blo
 chip grid together, because their drops add. The block takes 1% (18 mV) of it, measured
 from the strap ends with ideal supplies there, and leaves 2% (36 mV) to the chip grid from
 the supply to every strap end. Run 10 measured 0.31% (5.5 mV) at 113.0 mW on the
-testbench workload, with the met4 straps of each supply 40.48 um apart. The design plan
-(section "Power grid") estimates about 0.3% for the present pitch of 80.96 um, so the
+testbench workload, with the met4 straps of each supply 40.48 um apart, and run 18
+(release 1.1) 0.35% (6.3 mV) on ``VDD`` and 0.34% on ``VSS`` at 97.6 mW with the present
+pitch of 80.96 um, near the design plan's estimate of about 0.3% (section "Power grid"). The
 share leaves about three times that for the SRAMs' real power and the finished route. The
 block's own sign-off bar is still the whole 3%, so no check holds it to the share, and you
 must compare the drop figure of every sign-off run with the 1%. The figure is an
@@ -381,22 +388,30 @@ hold ``final.odb`` and ``xpic_tx.gds`` like the base revision's::
      - result
    * - cells added
      - 200
-     - 153, of which 136 build the rounding and 17 are antenna diodes (run 14)
+     - 140, all of them the rounding logic; no antenna diodes, because the stage puts none
+       in on a base route with markers (run 18)
    * - cells moved
      - 500
-     - none (run 14)
+     - none (run 18)
    * - nets routed again
      -
-     - 577 (run 14)
+     - 566 by the stage; sign-off counts 3,363 nets with changed wires, because the router's
+       later passes also rework base nets in markers (run 18)
    * - setup slack at ss_100C_1v60
      - 0 ns
-     - -5.66 ns, against -5.86 ns in the base revision (run 14)
+     - -4.72 ns, against -4.67 ns in the base revision; the paths through the new cells miss
+       by up to 3.15 ns in the stage's own timing (run 18)
    * - hold slack
      - 0 ns
-     - -0.067 ns at tt and -0.049 ns at ff, against -0.048 ns and -0.037 ns (run 14)
+     - -0.016 ns at ff on one endpoint, against -0.012 ns (run 18)
    * - static IR drop
      - 3%
-     - 0.31% on VDD and 0.33% on VSS, as in the base revision (run 14)
+     - 0.35% on VDD and 0.34% on VSS, as in the base revision (run 18)
+
+The ECO revision's GDS keeps the router's patches, which the base revision's loses (see the
+README), so its DRC count (429) is far below the base revision's (2,373); the two counts do
+not compare the routes. Its hand-off views of run 18 passed the same check as the base
+revision's.
 
 Neither revision is signed off. The ECO revision keeps every open item of the base
 revision, because it keeps the base revision's unconverged route, and ``signoff/pending``

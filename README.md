@@ -5,54 +5,84 @@ precancels cross-polarization leakage with a 2x2 complex filter, predistorts eac
 polarization with two gain tables, and adapts taps and tables from a joint capture of the
 modulator and observation receiver samples. It is built flat in sky130hd at 80 MHz with
 eight of the kit's OpenRAM macros, and is taken to sign-off with the project's own Yosys
-and OpenROAD Tcl flow.
+and OpenROAD Tcl flow. Two revisions are delivered: the base revision, which truncates the
+gain-table index, and the ECO revision, which rounds it.
 
-![Placed xpic_tx: the macro ring, the datapath in the centre and the engine in the vertical channels](runs/xpic_tx_placed.png)
+![Routed xpic_tx of release 1.1: the macro ring, the datapath in the centre and the engine in the vertical channels](runs/xpic_tx_routed.png)
 
-The routed GDS of run 17, attempt J, is drawn in `runs/xpic_tx_routed.png` (`make picture-routed`).
-
-**Release 1.0, not signed off.** Release 1.0 is commit 505446b. Both revisions went
-through `make signoff` in run 14, from a clone of the repository with an empty build
-folder, and `make handoff` built and checked the views of both (`runs/r14_release.rst`).
+**Release 1.1, not signed off.** Release 1.1 is commit df0835e. Both revisions went through
+`make signoff` in run 18, from a clone of the repository with an empty build folder, and
+`make handoff` built the views of both and passed their check (`runs/r18_release.rst`).
 Neither revision is signed off. Each ends SIGNOFF OPEN with 22 checks passing, the ECO
-revision with the frozen check in place of the fault check, and every miss is listed with
-its figure in `signoff/pending`.
+revision with the frozen check in place of the fault check, and every miss is in
+`signoff/pending` with its figure. Release 1.0 (commit 505446b, run 14, `runs/r14_release.rst`)
+was not signed off either.
 
-Function, equivalence (the ECO netlist against the patched RTL included), the RTL check,
-crossings, constraints, placement, macros, grid, power, IR drop, gate-level simulation,
-mutants and scan shift pass for both. The ECO revision also passes the frozen check
-against the base revision and its cell count (153 added, none moved). Detailed routing
-of the base revision stopped at its gate with 11,447 markers after five passes, because
-the router cannot realize the met1 that global routing counts on at 66% of the centre's
-rows in cells. So routing, antennas, DRC, LVS, slack, slew and the routed clock tree stay
-open in both revisions, with no repair after routing. The attempts at the route are in
-`runs/r11_routability.rst`, and the ECO's route on the unfinished base in
-`runs/r13_eco_route.rst`.
+What passes in both: function and the testbench at one, two and three taps, coverage and
+mutants, equivalence (for the ECO, its netlist against the patched RTL), the RTL check,
+crossings, constraints, placement, macros, power grid, power and IR drop, gate-level
+simulation, scan shift and the reset check. The ECO revision also passes the frozen check
+against the base revision and its cell count. What is open in both: the detailed route
+ends at its budget of 13 passes with 1,941 markers, at the inner mouths of the vertical
+channels beside the middle tables, so routing, antennas, DRC and LVS are open, and with no
+repair after an unconverged route so are setup slack, hold at the fast corner, slew,
+capacitance, clock slew, the clock tree's insertion and skew at the slow corner, and the
+floorplan's density budgets.
 
-Run 14's base revision reproduced run 11b figure for figure (`runs/signoff.csv`). It passes
-one check fewer than run 11b because the lock comparison does not apply in a clone.
+## Targets and results
 
-**Closure after release 1.0, open.** Revision 3 of the plan (`doc/plan.rst`, "Closure after
-release 1.0") is in the flow: each mode read alone, each corner extracted with the kit's
-rules, repair on global routes, the table read registers at their loads, global-route
-capacity held back over the rows only, routability-driven placement, and one detailed route
-to zero markers or a budget of 13 passes. No route has converged. Run 16
-(`runs/r16_routing_attempts.rst`) carried three attempts to its 150-minute budget (best 6,246
-markers after ten passes). Run 17 (`runs/r17_routability.rst`) placed in the routability mode
-with the north channels thinned, which took the first global route from 1,793 to 999
-overflowing cells, and routed to 1,805 markers after 13 passes. Ten more passes on that route
-left 1,688. What is left lies at the inner mouths of the vertical channels beside the middle
-tables (`runs/r17_markers_j.png`). Run 17 then took that route through fill, GDS and the
-sign-off command in its build folder. That is not a `make signoff` from a clean checkout, so
-the table below gives run 17's figures beside run 14's where they differ, and
-`runs/signoff.csv` still holds run 14's.
+Figures come from run 18 at commit df0835e (`runs/r18_release.rst`, `runs/signoff.csv`).
+Slack is on extracted parasitics, one corner at a time.
+
+| target | specification | base revision | ECO revision | state |
+|---|---|---|---|---|
+| clk_dsp period at ss_100C_1v60 | 12.5 ns | setup -4.67 ns, 403 of 10,350 endpoints (332 ns in all); scan_out[6] -0.31 ns against its output budget | -4.72 ns, 481 endpoints (467 ns in all); the paths through the new cells miss by up to 3.15 ns (at `u_lms.index_prev[0][0]`, in the ECO stage's own timing), unrepaired; scan_out[6] -0.31 ns | open |
+| hold at every corner | 0 ns or better | +0.141 ns at ss, +0.024 ns at tt, -0.012 ns at ff on one endpoint | +0.131 ns at ss, +0.019 ns at tt, -0.016 ns at ff on one endpoint | open |
+| latency, modulator to DAC | at most 12 cycles | 10 cycles | 10 cycles | met |
+| throughput | one sample per polarization per cycle | 1,000 samples per 1,000 cycles | the same | met |
+| adaptation pass | 512 x (TAPS + 1) cycles plus at most 16 | 1,039 at one tap (tail 15) | the same | met |
+| cells | about 40,000 estimated | 44,514 after synthesis; 48,318 placed and routed, 493,598 um² | 44,741 after synthesis of the patched RTL; 48,458 placed and routed, 494,867 um² | recorded |
+| ECO size | at most 200 cells added and 500 moved | | 140 added, none moved, none removed or resized; 566 nets routed again by the stage, 3,363 nets with changed wires in sign-off's count | met |
+| outline | 3:2, die area at most 2,975,304 um² | die 2103.58 x 1414.40 um, 2,975,304 um² | the same | met |
+| global routing on met1 to met4 | no overflow | 999 overflowing cells at the first global route, 1,164 after the repair on global routes | the base's route | open |
+| clk_dsp insertion, every corner | at most 3.5 ns | 3.776 ns at ss, 2.068 ns at tt | 3.785 ns at ss, 2.067 ns at tt | open |
+| clk_dsp skew, every corner | within 0.6 ns | 0.644 ns at ss, 0.347 ns at tt, ff within | 0.653 ns at ss, 0.346 ns at tt, 0.216 ns at ff | open |
+| detailed routing | clean | 1,941 router markers after the budget of 13 passes; 3,837 in sign-off's routing check; 789 nets over their antenna ratio | 1,981 router markers after seven passes on the base route; 1,907 in sign-off's routing check; 773 nets over their antenna ratio, 14 of them rerouted nets left without diodes | open |
+| DRC and LVS | clean | DRC 2,373 markers (1,983 m3.6); LVS 48 shorts, 34 wires at a table's edge | DRC 429 markers (90 m3.6); LVS 59 shorts, 32 wires at a table's edge | open |
+| slew, capacitance, clock slew | the Liberty and SDC limits; 150 ps on clock pins | 1,573 and 517 pins over at ss; clock slew 320 ps at tt | 1,577 and 520 pins over at ss; clock slew 321 ps at tt | open |
+| power on the workload | | 97.6 mW, with the SRAMs' assumed 3 mW each | 97.7 mW | estimate |
+| static IR drop | within 3% per rail | 0.35% VDD, 0.34% VSS | 0.35% VDD, 0.34% VSS | met |
+| testbench, coverage, mutants | sign-off bars | pass; mutant 93 survives, listed in the design review | pass on the patched sources, the same survivor | met |
+| testbench at one, two and three taps | every test | every run passes (`make bench-taps`) | every run passes on the patched sources (`make eco-bench-taps`) | met |
+| scan chains | eight, seven on clk_dsp | 7 x 696 or 697 flops and 131 on clk_reg, shift simulated on the final netlist | the base's chains, shift simulated | met |
+| floorplan check | the plan's budgets | nine items miss (`signoff/pending`): central density 68.6% against 66%, evenness, and the ECO whitespace round the four index instances (55.9 to 80.9% against 55%) | the base's placement | open |
 
 **Revisions.** The base revision truncates the table index. The ECO revision (patch
 `eco/xpic_index_round.patch`, stage `flow/eco.tcl`, configuration
 `signoff/xpic_tx_eco.toml`) rounds it to nearest and clamps it at entry 255 in the four
 index instances. It is a script on the routed database of the base revision that keeps
 the macros, pins, power grid and clock tree. `doc/integration.rst` says what differs at
-the ports.
+the ports and in the views.
+
+**How the route stands.** Revision 3 of the plan (`doc/plan.rst`, "Closure after release
+1.0") is in the flow: each mode read alone, each corner extracted with the kit's rules,
+repair on global routes, the table read registers at their loads, global-route capacity
+held back over the rows only, routability-driven placement with the vertical channels
+thinned, and one detailed route to zero markers or a budget of 13 passes. No route has
+converged. Run 16 (`runs/r16_routing_attempts.rst`) carried three attempts to a 150-minute
+budget (best 6,246 markers after ten passes); run 17 (`runs/r17_routability.rst`) took the
+first global route from 1,793 to 999 overflowing cells with the routability mode and routed
+to 1,805 markers, and ten more passes on that route left 1,688. Run 18 repeated run 17's
+flow at ten threads and ended at 1,941. What is left lies at the inner mouths of the
+vertical channels beside the middle tables, where about 290 nets cross each of the busiest
+106 um mouths into a centre at 69% cell density (`runs/r17_markers_j.png`).
+
+**Found in run 18, not yet fixed.** The base revision's DRC count holds 1,983 met3
+minimum-area faults (m3.6) that the router does not count, and the ECO revision's only 90.
+The stage after routing (`flow/postroute.tcl`) extracts parasitics before it writes its
+database, and extraction drops the router's patches (sign-off's routing check notes that no
+wire of the base revision has one), while the ECO stage writes its database first. The flow change, and the run that would show its effect, are left to the
+next release.
 
 **RTL freeze.** The RTL was frozen at commit 1a6d21f. It changed once after the freeze, at
 commit f4362b8, to make the captures single-ported, because the routing reports of runs
@@ -60,34 +90,6 @@ commit f4362b8, to make the captures single-ported, because the routing reports 
 could not give. The core stays at the frozen 2078.74 x 1387.20 um (die 2103.58 x 1414.40
 um), which the locked limits now hold as a goal. The netlist has 44,514 cells,
 399,429 um², and 430,749 um² with every flop at its scan twin's area, 43.8% of the free core.
-
-## Targets and results
-
-Figures come from run 14 at commit 505446b, unless the row names another run (run 17: attempt J's unconverged route, `runs/r17_routability.rst`). The
-base revision's figures equal run 11b's.
-
-| target | specification | base revision | ECO revision | state |
-|---|---|---|---|---|
-| clk_dsp period at ss_100C_1v60 | 12.5 ns | setup -5.86 ns on extracted parasitics, 886 of 10,350 endpoints; run 17: -4.67 ns, 398 endpoints | -5.66 ns, 940 endpoints | open |
-| hold at every corner | 0 ns or better | -0.048 ns at tt, -0.037 ns at ff, 9 endpoints; run 17: -0.007 ns at ff, one endpoint | -0.067 ns at tt, -0.049 ns at ff, 8 endpoints | open |
-| latency, modulator to DAC | at most 12 cycles | 10 cycles | 10 cycles | met |
-| throughput | one sample per polarization per cycle | 1,000 samples per 1,000 cycles | the same | met |
-| adaptation pass | 512 x (TAPS + 1) cycles plus at most 16 | 1,039 at one tap (tail 15) | the same | met |
-| cells | about 40,000 estimated | 44,514 after synthesis, 468,283 um² placed and routed | 153 cells added to the base | recorded |
-| ECO size | at most 200 cells added and 500 moved | | 153 added (136 logic, 17 diodes), none moved, 577 nets routed again | met |
-| outline | 3:2, die area at most 2,975,304 um² | die 2103.58 x 1414.40 um, 2,975,304 um² | the same | met |
-| clk_dsp insertion, every corner | at most 3.5 ns | 3.706 ns at ss on extracted parasitics; run 17: 3.770 ns | 3.740 ns at ss | open |
-| clk_dsp skew, every corner | within 0.6 ns | 0.819 ns at ss, 0.431 at tt, 0.253 at ff; run 17: 0.637 ns at ss, 0.347 at tt | 0.855 ns at ss, 0.447 at tt, 0.263 at ff | open |
-| port registers against the mean arrival | the command's window | pass | pass | met |
-| global routing on met1 to met4 | no overflow | 476 overflowing gcells, none in the centre; run 17 (commit e3f87b5): 1,164 after the repair | the base's route | open |
-| detailed routing | clean | 11,447 markers after five passes, stopped at the gate; 826 antenna nets; run 17: 1,805 after 13 passes, at the budget, 3,725 in sign-off's check, 797 antenna nets | 12,732 markers of the router's checker on the base route with 577 nets routed again; 816 antenna nets | open |
-| DRC and LVS | clean | DRC 3,589 markers; LVS 252 shorts, 11 wires at a table's edge; run 17: DRC 2,406, LVS 53 shorts and 39 wires at a table's edge | DRC 3,685 markers; LVS 327 shorts, the same 11 wires | open |
-| power on the workload | | 94.1 mW, with the SRAMs' assumed 3 mW each | 94.1 mW | estimate |
-| static IR drop | within 3% per rail | 0.31% VDD, 0.33% VSS | 0.31% VDD, 0.33% VSS | met |
-| testbench, coverage, mutants | sign-off bars | pass; mutant 93 survives, listed in the design review | pass, the same survivor | met |
-| testbench at one, two and three taps | every test | every run passes (`make bench-taps`) | every run passes on the patched sources | met |
-| scan chains | eight, seven on clk_dsp | 7 x 696 or 697 flops and 131 on clk_reg, shift simulated on the final netlist | the base's chains, shift simulated | met |
-| floorplan check | the plan's budgets | nine items miss (`signoff/pending`), placement of commit e3f87b5 | the base's placement | open |
 
 ## Using the repository
 
@@ -112,6 +114,7 @@ The test command is `bash .ci/run`, which runs `make ci`. You need:
 | `make signoff` | both revisions to GDS, then the sign-off command and the own checks on each (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 | `make eco` | the ECO revision: patched sources, their synthesis, the ECO stage on the base database and its cell count |
 | `make eco-bench` | the testbench runs on the patched sources, the index rounding cases included |
+| `make eco-bench-taps` | the testbench at one, two and three taps on the patched sources |
 | `make handoff` | the hand-off views of the revision in `FLOW_BUILD` and their check (`doc/integration.rst`) |
 
 Builds go to `build/`, which is never committed. Each flow stage saves its database and
