@@ -408,9 +408,11 @@ hold ``final.odb`` and ``xpic_tx.gds`` like the base revision's::
      - 3%
      - 0.35% on VDD and 0.34% on VSS, as in the base revision (run 18)
 
-The ECO revision's GDS keeps the router's patches, which the base revision's loses (see the
-README), so its DRC count (429) is far below the base revision's (2,373); the two counts do
-not compare the routes. Its hand-off views of run 18 passed the same check as the base
+The ECO revision's DRC count (429) is far below the base revision's (2,373), nearly all of
+the gap met3 minimum-area faults (90 against 1,983). The ECO stage writes its database before
+it extracts parasitics, and the base flow's stage after routing writes after, which drops the
+router's patches (see the README). That reading explains the gap; no run has shown the base
+revision with its patches, so the two counts do not compare the routes. Its hand-off views of run 18 passed the same check as the base
 revision's.
 
 Neither revision is signed off. The ECO revision keeps every open item of the base
