@@ -36,6 +36,25 @@ foreach {wrapper place orient} $macro_ring {
   dict set plan $wrapper [list $x $y $width $height $orient $place]
 }
 
+# Stand a middle table beside one of its corner captures, where the settings say so, so that the
+# row keeps one wide vertical channel and a narrow gap that holds no rows
+dict for {place side} $middle_table_sides {
+  lassign $side neighbour gap
+  foreach {wrapper table_place orient} $macro_ring {
+    if {$table_place eq $place} { set table $wrapper }
+    if {$table_place eq $neighbour} { set corner $wrapper }
+  }
+  lassign [dict get $plan $table] x y width height orient
+  lassign [dict get $plan $corner] corner_x - corner_width
+  if {[string match *east $neighbour]} {
+    set x [expr {$corner_x - $gap - $width}]
+  } else {
+    set x [expr {$corner_x + $corner_width + $gap}]
+  }
+  set x [expr {$x0 + round(($x - $x0) / $site_width) * $site_width}]
+  dict set plan $table [list $x $y $width $height $orient $place]
+}
+
 # Place each side table between its corner macros, keeping the wider of the two snaps
 foreach {wrapper place orient} $macro_ring {
   if {$place ni {west east}} continue

@@ -21,16 +21,16 @@ pin_group east u_table_v1/u_cap_fb_v met3 {
   dac_v[23:0]
 }
 
-# South: observation receiver, beside the feedback captures
-pin_group south u_cap_fb_h/u_table_v0 met2 {
+# South: observation receiver, through the wide channel between the south table and the
+# south-east capture
+pin_group south u_table_v0/u_cap_fb_v met2 {
   obs_valid
   obs_h[23:0]
-}
-pin_group south u_table_v0/u_cap_fb_v met2 {
   obs_v[23:0]
 }
 
-# North: register port with its clock and reset
+# North: register port with its clock and reset, then clk_dsp, its reset and the test ports,
+# all through the wide channel between the north-west capture and the north table
 pin_group north u_cap_ref_h/u_table_h1 met2 {
   clk_reg
   rst_reg_n
@@ -40,10 +40,6 @@ pin_group north u_cap_ref_h/u_table_h1 met2 {
   reg_wdata[31:0]
   reg_ack
   reg_rdata[31:0]
-}
-
-# North: clk_dsp, its reset and the test ports
-pin_group north u_table_h1/u_cap_ref_v met2 {
   scan_mode
   scan_en
   scan_in[7:0]

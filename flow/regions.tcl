@@ -2,7 +2,8 @@
 
 # Edges of the macro ring in um. Along x: west is the west table's inner edge, cw and ce the
 # vertical channels' outer edges (the corner captures), tw and te the middle tables' edges,
-# east the east table's inner edge. Along y: south and north the middle tables' inner edges,
+# east the east table's inner edge, and scw, sce, stw and ste the same edges in the south row.
+# Along y: south and north the middle tables' inner edges,
 # cs and cn the corner captures' inner edges, and the core's own edges.
 proc ring_edges {} {
   set srams [sram_instances]
@@ -16,7 +17,9 @@ proc ring_edges {} {
     cw [lindex [dict get $places north_west] 2] ce [lindex [dict get $places north_east] 0] \
     tw [lindex [dict get $places north] 0] te [lindex [dict get $places north] 2] \
     south [lindex [dict get $places south] 3] north [lindex [dict get $places north] 1] \
-    cs [lindex [dict get $places south_west] 3] cn [lindex [dict get $places north_west] 1]]
+    cs [lindex [dict get $places south_west] 3] cn [lindex [dict get $places north_west] 1] \
+    scw [lindex [dict get $places south_west] 2] sce [lindex [dict get $places south_east] 0] \
+    stw [lindex [dict get $places south] 0] ste [lindex [dict get $places south] 2]]
 }
 
 # Box of a region in um, from its expressions over the ring edges

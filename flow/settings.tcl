@@ -63,6 +63,11 @@ set core_margin 12.0
 set edge_gap 20.0
 set macro_edge_gaps {north_west 10.0 north 20.0 north_east 10.0 west 14.0 east 14.0 south_west 10.0 south 20.0 south_east 10.0}
 set channel_width 55.0
+# Middle tables that stand beside a corner capture, with the gap between them in um: place, corner
+# capture and gap. The north table stands beside the north-east capture and the south table beside
+# the south-west one, so that each row has one vertical channel of about 190 um and a gap that
+# carries the facing macro pins alone.
+set middle_table_sides {north {north_east 20.0} south {south_west 20.0}}
 set channel_width_min 40.0
 set macro_halo 4.0
 set mouth_depth 25.0
@@ -78,7 +83,7 @@ set core_size {2078.74 1387.20}
 # read data and the vertical predistorter between them.
 set macro_ring {
   u_cap_ref_h north_west MY
-  u_table_h1  north      R0
+  u_table_h1  north      MY
   u_cap_ref_v north_east R0
   u_table_h0  west       R0
   u_table_v1  east       MX
@@ -124,9 +129,6 @@ set place_density 0.60
 # (see the plan, "Region plans").
 set default_region ""
 set unit_regions {
-  predistort_h {$cw {$north - 200} $te $north} {u_predistort_h u_predistort_h.u_index u_table_h1}
-  predistort_v {$tw $south $ce {$south + 200}} {u_predistort_v u_predistort_v.u_index u_table_v0}
-  precancel {$west {$cs + 90} $cw {$cn - 80}} {u_precancel}
 }
 # Sites of padding: each side of a cell in global placement, right of a cell in every legalization
 # before global routing. One site of each lengthened the placed wire by 5% (2.35 m against 2.25 m)
