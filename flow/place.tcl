@@ -14,7 +14,7 @@ source [file join [file dirname [info script]] units.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 set block [ord::get_db_block]
 set ring_edges [ring_edges]
-set members [region_members $block [unit_owners $block]]
+set members [partition_members $block [region_members $block [unit_owners $block]]]
 report_regions $block $members
 set blockages {}
 foreach blockage [$block getBlockages] {
@@ -47,10 +47,10 @@ foreach blockage $blockages {
 }
 puts "keep-out fill: [llength $keepout_fill] cells under the soft blockages"
 
-foreach {name expressions patterns} $unit_regions {
+foreach {name box} [region_boxes] {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  lassign [lmap value [region_box $expressions] { dbu $value }] x0 y0 x1 y1
+  lassign [lmap value $box { dbu $value }] x0 y0 x1 y1
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
   foreach inst_name [dict get $members $name] {

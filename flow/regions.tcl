@@ -83,8 +83,7 @@ proc box_rows {block box} {
 # Print each region's cells, taps included, against its rows
 proc report_regions {block members} {
   puts [format "%-12s %-34s %7s %10s %10s %8s" region box cells "cells um2" "rows um2" density]
-  foreach {name expressions patterns} $::unit_regions {
-    set box [region_box $expressions]
+  foreach {name box} [region_boxes] {
     set area 0.0
     foreach inst_name [dict get $members $name] {
       set master [[$block findInst $inst_name] getMaster]
@@ -95,4 +94,128 @@ proc report_regions {block members} {
     puts [format "%-12s %-34s %7d %10.0f %10.0f %7.1f%%" $name [join [lmap value $box { format %.1f $value }] " "] \
       [llength [dict get $members $name]] $area $rows [expr {$rows > 0 ? 100.0 * $area / $rows : 0}]]
   }
+}
+
+# Name and box in um of every region, unit regions first, then partition regions
+proc region_boxes {} {
+  set boxes {}
+  foreach {name expressions patterns} $::unit_regions {
+    lappend boxes $name [region_box $expressions]
+  }
+  foreach {name expressions passage share} $::partition_regions {
+    lappend boxes $name [region_box $expressions]
+  }
+  return $boxes
+}
+
+# Zone of the centre of an odb box in um
+proc box_zone {box} {
+  return [point_zone [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Partition regions: for each in turn, cut from the free cells the share of the cell area that has
+# the fewest nets to the rest of the design, with the macro pins and ports of the region's passage
+# on its side and every other pin, and every cell already in a region, on the other. The cut is
+# made by TritonPart on the netlist as a hypergraph (cell area as the weight, clock nets and nets of
+# more than partition_max_fanout pins left out) and counts the nets that will cross the passage's
+# mouth. Returns the members with the regions' cells added.
+proc partition_members {block members} {
+  if {![llength $::partition_regions]} { return $members }
+  set work $::build_dir/partition
+  file mkdir $work
+  set taken {}
+  dict for {name inst_names} $members {
+    foreach inst_name $inst_names { dict set taken $inst_name 1 }
+  }
+
+  # Vertices: each cell, then each macro pin and port of a net, with its zone
+  set count 0
+  set weights {}
+  set cell_vertex {}
+  set vertex_cell {}
+  set vertex_zone {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    incr count
+    lappend weights [expr {max(1, round([um [$master getWidth]] * [um [$master getHeight]] * 10))}]
+    dict set cell_vertex [$inst getName] $count
+    dict set vertex_cell $count [$inst getName]
+  }
+  set edges {}
+  set left_out 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set size [expr {[$net getITermCount] + [$net getBTermCount]}]
+    if {$size < 2} continue
+    if {$size > $::partition_max_fanout} {
+      incr left_out
+      continue
+    }
+    set vertices {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend vertices [incr count]
+        lappend weights 1
+        dict set vertex_zone $count [box_zone [$iterm getBBox]]
+      } else {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1 }
+        lappend vertices [dict get $cell_vertex [$inst getName]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend vertices [incr count]
+      lappend weights 1
+      dict set vertex_zone $count [box_zone [$bterm getBBox]]
+    }
+    if {!$clock} { lappend edges [lsort -unique -integer $vertices] }
+  }
+  set out [open $work/netlist.hgr w]
+  puts $out "[llength $edges] $count 10"
+  foreach edge $edges { puts $out [join $edge " "] }
+  foreach weight $weights { puts $out $weight }
+  close $out
+  set total 0
+  foreach weight $weights { incr total $weight }
+
+  foreach {name expressions passage share} $::partition_regions {
+    set fixed [lrepeat $count -1]
+    dict for {vertex zone} $vertex_zone {
+      lset fixed [expr {$vertex - 1}] [expr {$zone eq $passage ? 1 : 0}]
+    }
+    dict for {inst_name -} $taken {
+      if {[dict exists $cell_vertex $inst_name]} { lset fixed [expr {[dict get $cell_vertex $inst_name] - 1}] 0 }
+    }
+    set out [open $work/$name.fixed w]
+    puts $out [join $fixed "\n"]
+    close $out
+    file delete -force $work/netlist.hgr.part.2
+    triton_part_hypergraph -hypergraph_file $work/netlist.hgr -fixed_file $work/$name.fixed -num_parts 2 \
+      -balance_constraint $::partition_balance -base_balance [list [expr {1.0 - $share}] $share] -seed 1
+    if {![file exists $work/netlist.hgr.part.2]} { error "partition of $name wrote no solution" }
+    set in [open $work/netlist.hgr.part.2]
+    set parts [split [string trim [read $in]] "\n"]
+    close $in
+    if {[llength $parts] != $count} { error "partition of $name has [llength $parts] entries for $count vertices" }
+    file rename -force $work/netlist.hgr.part.2 $work/$name.part
+    set area 0
+    set cells {}
+    dict for {vertex inst_name} $vertex_cell {
+      if {[lindex $parts [expr {$vertex - 1}]] != 1} continue
+      lappend cells $inst_name
+      dict set taken $inst_name 1
+      incr area [lindex $weights [expr {$vertex - 1}]]
+    }
+    set cut 0
+    foreach edge $edges {
+      set sides [lsort -unique [lmap vertex $edge { lindex $parts [expr {$vertex - 1}] }]]
+      if {[llength $sides] > 1} { incr cut }
+    }
+    dict set members $name $cells
+    puts [format "partition %-14s %6d cells, %8.0f um2 (%.1f%% of the cell area), %d nets cut, %d nets of over %d pins left out" \
+      $name [llength $cells] [expr {$area / 10.0}] [expr {100.0 * $area / $total}] $cut $left_out $::partition_max_fanout]
+  }
+  return $members
 }

@@ -130,6 +130,16 @@ set place_density 0.60
 set default_region ""
 set unit_regions {
 }
+# Partition regions (see flow/regions.tcl): name, box over the ring edges, the passage whose pins
+# stand in it, and the share of the cell area that it takes. Each wide vertical channel takes the
+# part of the netlist that has the fewest nets to the rest, so that its mouth carries those nets
+# alone.
+set partition_regions {
+  north_channel {$cw $north $tw $core_y1} north-west 0.092
+  south_channel {$ste $core_y0 $sce $south} south-east 0.092
+}
+set partition_balance 1.0
+set partition_max_fanout 60
 # Sites of padding: each side of a cell in global placement, right of a cell in every legalization
 # before global routing. One site of each lengthened the placed wire by 5% (2.35 m against 2.25 m)
 # and took the first global route from 3,043 to 5,728 overflowing cells (run 16, attempts B and

@@ -513,8 +513,8 @@ foreach passage [passages] {
 # bins of each against the region's mean. Rows under the mouth blockages are left out.
 set ring_edges [ring_edges]
 set regions {}
-foreach {name expressions patterns} $unit_regions {
-  lappend regions "region $name" [region_box $expressions] region
+foreach {name box} [region_boxes] {
+  lappend regions "region $name" $box region
 }
 set index_boxes {}
 foreach inst [$block getInsts] {
