@@ -263,10 +263,14 @@ proc centre_boxes {} {
   return [list $wide $tall]
 }
 
-# Zone of a point: centre, or the passage nearest to it outside the centre
+# Zone of a point: centre, or the passage nearest to it outside the centre. The centre reaches
+# 2 um into the macros, so that a macro pin on an edge that faces the centre belongs to it.
 proc point_zone {x y} {
   if {![info exists ::zone_boxes]} {
-    set ::zone_centre [centre_boxes]
+    set ::zone_centre [lmap box [centre_boxes] {
+      lassign $box x0 y0 x1 y1
+      list [expr {$x0 - 2.0}] [expr {$y0 - 2.0}] [expr {$x1 + 2.0}] [expr {$y1 + 2.0}]
+    }]
     set ::zone_boxes [lmap passage [passages] { list [lindex $passage 0] [lindex $passage 2] }]
   }
   foreach box $::zone_centre {

@@ -87,7 +87,7 @@ verdict utilization [expr {$utilization <= $utilization_limit}] \
 # their tied read-port edges to the core edges.
 set plan {
   u_cap_ref_h north_west MY
-  u_table_h1  north      R0
+  u_table_h1  north      MY
   u_cap_ref_v north_east R0
   u_table_h0  west       R0
   u_table_v1  east       MX
@@ -120,12 +120,27 @@ foreach {wrapper place orient} $plan {
 }
 
 # Ring: channels against the outline
+# A middle table that stands beside a corner capture leaves a gap of the settings' width there.
 set least [expr {$channel_width - $macro_top_pitch / 2}]
+foreach {wrapper place orient} $macro_ring {
+  dict set wrapper_place $wrapper $place
+}
 foreach channel [macro_channels] {
   lassign $channel name direction box
   lassign $box x0 y0 x1 y1
   set width [expr {$direction eq "vertical" ? $x1 - $x0 : $y1 - $y0}]
-  verdict "channel $name" [expr {$width >= $least && $width >= $channel_width_min}] [format "%.1f um (at least %.1f)" $width $least]
+  set gap ""
+  lassign [lmap wrapper [split $name /] { dict get $wrapper_place $wrapper }] left right
+  foreach {table corner} [list $left $right $right $left] {
+    if {[dict exists $middle_table_sides $table] && [lindex [dict get $middle_table_sides $table] 0] eq $corner} {
+      set gap [lindex [dict get $middle_table_sides $table] 1]
+    }
+  }
+  if {$gap ne ""} {
+    verdict "table gap $name" [expr {abs($width - $gap) <= $site_width}] [format "%.1f um (%.1f within %.2f)" $width $gap $site_width]
+  } else {
+    verdict "channel $name" [expr {$width >= $least && $width >= $channel_width_min}] [format "%.1f um (at least %.1f)" $width $least]
+  }
 }
 set sizes {}
 foreach {wrapper place orient} $macro_ring {
