@@ -136,6 +136,43 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
 lappend lines {*}[report_grouted after]
 lappend lines [clock_report after]
 
+# Global routes over the macros: a guide more than 10 um inside a macro runs where the macro's own
+# metal leaves no track, and the detailed router then draws the wire there over the macro's supply
+# rings (run 18: the VDD to VSS short and the wires at the inner met1 of two tables). The detailed
+# route is judged with this count beside the overflow.
+proc guides_over_macros {} {
+  set block [ord::get_db_block]
+  set inset [dbu 10.0]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$inst getName] [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+  }
+  set guides 0
+  set nets {}
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {met1 met2 met3 met4}} continue
+      set box [$guide getBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach macro $boxes {
+        lassign $macro name x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          incr guides
+          dict set nets [$net getName] $name
+          break
+        }
+      }
+    }
+  }
+  set examples [lrange [dict keys $nets] 0 4]
+  return [format "grouted guides over macros: %d guide boxes of %d nets more than 10 um inside a macro on met1 to met4%s" \
+    $guides [dict size $nets] [expr {[llength $examples] ? ", e.g. [join $examples {, }]" : ""}]]
+}
+lappend lines [guides_over_macros]
+
 set report [open $report_dir/grouted_timing.txt w]
 puts $report [join $lines \n]
 close $report
