@@ -88,8 +88,9 @@ dict for {wrapper entry} $plan {
 # Keep cells off the macro edges
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
-# Keep the side channels, the tables' edge gaps and the mouths of the vertical channels out to the
-# core edge for routing alone. Under soft blockages repair and legalization still put 400 cells there,
+# Keep the side channels with their inner mouths, the tables' edge gaps and the mouths of the
+# vertical channels out to the core edge for routing alone. Without a mouth, the side channels'
+# nets overflowed where they enter the centre among the corner's pin registers (trial S1, run 20). Under soft blockages repair and legalization still put 400 cells there,
 # pin registers among them (trial t1), so these are hard. The captures' edge gaps stay soft, because
 # the tie cells of their read ports are legalized into them.
 proc block_for_routing {box {kind hard}} {
@@ -134,7 +135,8 @@ foreach channel [macro_channels] {
     puts [format "channel %-24s %-10s %6.1f um, mouths blocked" $name $direction [expr {$cx1 - $cx0}]]
   } else {
     block_for_routing [list [expr {$outer_east ? $cx0 : $x0}] $cy0 [expr {$outer_east ? $x1 : $cx1}] $cy1]
-    puts [format "channel %-24s %-10s %6.1f um, blocked for routing" $name $direction [expr {$cy1 - $cy0}]]
+    block_for_routing [list [expr {$outer_east ? $cx0 - $mouth_depth : $cx1}] $cy0 [expr {$outer_east ? $cx0 : $cx1 + $mouth_depth}] $cy1]
+    puts [format "channel %-24s %-10s %6.1f um, blocked for routing with its inner mouth" $name $direction [expr {$cy1 - $cy0}]]
   }
 }
 foreach gap [edge_gaps u_table_*] {

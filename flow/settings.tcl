@@ -135,8 +135,8 @@ set unit_regions {
 # part of the netlist that has the fewest nets to the rest, so that its mouth carries those nets
 # alone.
 set partition_regions {
-  north_channel {$cw $north $tw $core_y1} north-west 0.092
-  south_channel {$ste $core_y0 $sce $south} south-east 0.092
+  north_channel {$cw $north $tw $core_y1} north-west 0.100
+  south_channel {$ste $core_y0 $sce $south} south-east 0.100
 }
 set partition_balance 1.0
 set partition_max_fanout 60

@@ -226,8 +226,11 @@ foreach channel [macro_channels] {
   } else {
     set area [expr {$x0 + $x1 > $cx0 + $cx1 ? [list $x0 $y0 $cx1 $y1] : [list $cx0 $y0 $x1 $y1]}]
     set whole [claim_blockage $area]
+    set mouth [expr {$x0 + $x1 > $cx0 + $cx1 ? [list [list [expr {$x0 - 30}] [expr {$x0 - 20}]] $y0 $x0 $y1] : [list $x1 $y0 [list [expr {$x1 + 20}] [expr {$x1 + 30}]] $y1]}]
+    set mouth_kept [claim_blockage $mouth]
     lappend routing_areas "side channel $name" $area
-    verdict "side channel $name" $whole "[expr {$whole ? "kept for routing under a blockage to the core edge" : "open to placement"}]"
+    verdict "side channel $name" [expr {$whole && $mouth_kept}] \
+      "[expr {$whole ? "kept for routing under a blockage to the core edge" : "open to placement"}], [expr {$mouth_kept ? "inner mouth under a blockage 20 to 30 um into the centre" : "no blockage over the inner mouth"}]"
   }
 }
 set gaps_blocked 0
