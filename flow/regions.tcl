@@ -114,11 +114,13 @@ proc box_zone {box} {
 }
 
 # Partition regions: for each in turn, cut from the free cells the share of the cell area that has
-# the fewest nets to the rest of the design, with the macro pins and ports of the region's passage
-# on its side and every other pin, and every cell already in a region, on the other. The cut is
-# made by TritonPart on the netlist as a hypergraph (cell area as the weight, clock nets and nets of
-# more than partition_max_fanout pins left out) and counts the nets that will cross the passage's
-# mouth. Returns the members with the regions' cells added.
+# the fewest nets to the rest of the design. The macro pins and ports of the region's passage stand
+# on its side; every other pin, and every cell that is fixed, has no signal net (taps) or is already
+# in a region, stands on the other as a fixed terminal of each of its nets. The cut is made by
+# TritonPart on the netlist as a hypergraph (cell area as the weight, clock nets and nets of more
+# than partition_max_fanout pins left out) and counts the nets that will cross the passage's mouth.
+# Returns the members with the regions' cells added. The integer-programming start of TritonPart
+# stops on an assertion with the south channel's hypergraph, so it is left out.
 proc partition_members {block members} {
   if {![llength $::partition_regions]} { return $members }
   set work $::build_dir/partition
@@ -128,21 +130,20 @@ proc partition_members {block members} {
     foreach inst_name $inst_names { dict set taken $inst_name 1 }
   }
 
-  # Vertices: each cell, then each macro pin and port of a net, with its zone
-  set count 0
-  set weights {}
-  set cell_vertex {}
-  set vertex_cell {}
-  set vertex_zone {}
+  # Movable cells with their area, and each net as its movable cells and its fixed terminals'
+  # zones (a fixed cell's zone is "fixed")
+  set areas {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    incr count
-    lappend weights [expr {max(1, round([um [$master getWidth]] * [um [$master getHeight]] * 10))}]
-    dict set cell_vertex [$inst getName] $count
-    dict set vertex_cell $count [$inst getName]
+    if {[$master isBlock] || [$inst isFixed] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    set signal 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { set signal 1 }
+    }
+    if {$signal} { dict set areas [$inst getName] [expr {max(1, round([um [$master getWidth]] * [um [$master getHeight]] * 10))}] }
   }
-  set edges {}
+  set nets {}
   set left_out 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -152,70 +153,113 @@ proc partition_members {block members} {
       incr left_out
       continue
     }
-    set vertices {}
+    set cells {}
+    set zones {}
     set clock 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} {
-        lappend vertices [incr count]
-        lappend weights 1
-        dict set vertex_zone $count [box_zone [$iterm getBBox]]
-      } else {
+        lappend zones [box_zone [$iterm getBBox]]
+      } elseif {[dict exists $areas [$inst getName]]} {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1 }
-        lappend vertices [dict get $cell_vertex [$inst getName]]
+        lappend cells [$inst getName]
+      } else {
+        lappend zones fixed
       }
     }
     foreach bterm [$net getBTerms] {
-      lappend vertices [incr count]
-      lappend weights 1
-      dict set vertex_zone $count [box_zone [$bterm getBBox]]
+      lappend zones [box_zone [$bterm getBBox]]
     }
-    if {!$clock} { lappend edges [lsort -unique -integer $vertices] }
+    if {!$clock} { lappend nets [list [lsort -unique $cells] $zones] }
   }
-  set out [open $work/netlist.hgr w]
-  puts $out "[llength $edges] $count 10"
-  foreach edge $edges { puts $out [join $edge " "] }
-  foreach weight $weights { puts $out $weight }
-  close $out
-  set total 0
-  foreach weight $weights { incr total $weight }
 
   foreach {name expressions passage share} $::partition_regions {
-    set fixed [lrepeat $count -1]
-    dict for {vertex zone} $vertex_zone {
-      lset fixed [expr {$vertex - 1}] [expr {$zone eq $passage ? 1 : 0}]
+    # Vertices: the free cells, then one fixed terminal for each side that a net reaches outside them
+    set count 0
+    set weights {}
+    set fixed {}
+    set cell_vertex {}
+    set vertex_cell {}
+    set total 0
+    dict for {inst_name area} $areas {
+      if {[dict exists $taken $inst_name]} continue
+      incr count
+      lappend weights $area
+      lappend fixed -1
+      incr total $area
+      dict set cell_vertex $inst_name $count
+      dict set vertex_cell $count $inst_name
     }
-    dict for {inst_name -} $taken {
-      if {[dict exists $cell_vertex $inst_name]} { lset fixed [expr {[dict get $cell_vertex $inst_name] - 1}] 0 }
+    set edges {}
+    foreach net $nets {
+      lassign $net cells zones
+      set vertices {}
+      set sides {}
+      foreach inst_name $cells {
+        if {[dict exists $cell_vertex $inst_name]} {
+          lappend vertices [dict get $cell_vertex $inst_name]
+        } else {
+          dict set sides 0 1
+        }
+      }
+      foreach zone $zones {
+        dict set sides [expr {$zone eq $passage ? 1 : 0}] 1
+      }
+      foreach side [dict keys $sides] {
+        lappend vertices [incr count]
+        lappend weights 1
+        lappend fixed $side
+      }
+      if {[llength $vertices] > 1} { lappend edges $vertices }
     }
+    set out [open $work/$name.hgr w]
+    puts $out "[llength $edges] $count 10"
+    foreach edge $edges { puts $out [join $edge " "] }
+    foreach weight $weights { puts $out $weight }
+    close $out
     set out [open $work/$name.fixed w]
     puts $out [join $fixed "\n"]
     close $out
-    file delete -force $work/netlist.hgr.part.2
-    triton_part_hypergraph -hypergraph_file $work/netlist.hgr -fixed_file $work/$name.fixed -num_parts 2 \
-      -balance_constraint $::partition_balance -base_balance [list [expr {1.0 - $share}] $share] -seed 1
-    if {![file exists $work/netlist.hgr.part.2]} { error "partition of $name wrote no solution" }
-    set in [open $work/netlist.hgr.part.2]
-    set parts [split [string trim [read $in]] "\n"]
-    close $in
-    if {[llength $parts] != $count} { error "partition of $name has [llength $parts] entries for $count vertices" }
-    file rename -force $work/netlist.hgr.part.2 $work/$name.part
-    set area 0
+    # TritonPart holds the share only loosely, so each seed's cut is kept only within
+    # partition_tolerance of the share, and the least cut of those is taken
+    set best {}
+    for {set seed 1} {$seed <= $::partition_seeds} {incr seed} {
+      file delete -force $work/$name.hgr.part.2
+      triton_part_hypergraph -hypergraph_file $work/$name.hgr -fixed_file $work/$name.fixed -num_parts 2 \
+        -balance_constraint $::partition_balance -base_balance [list [expr {1.0 - $share}] $share] -seed $seed \
+        -num_vertices_threshold_ilp 0
+      if {![file exists $work/$name.hgr.part.2]} { error "partition of $name wrote no solution" }
+      set in [open $work/$name.hgr.part.2]
+      set parts [split [string trim [read $in]] "\n"]
+      close $in
+      if {[llength $parts] != $count} { error "partition of $name has [llength $parts] entries for $count vertices" }
+      set area 0
+      dict for {vertex inst_name} $vertex_cell {
+        if {[lindex $parts [expr {$vertex - 1}]] == 1} { incr area [lindex $weights [expr {$vertex - 1}]] }
+      }
+      set cut 0
+      foreach edge $edges {
+        if {[llength [lsort -unique [lmap vertex $edge { lindex $parts [expr {$vertex - 1}] }]]] > 1} { incr cut }
+      }
+      set fraction [expr {double($area) / $total}]
+      set kept [expr {abs($fraction - $share) <= $::partition_tolerance}]
+      puts [format "partition %s seed %d: %.1f%% of the free cell area, %d nets cut%s" $name $seed [expr {100 * $fraction}] $cut [expr {$kept ? "" : ", outside the share"}]]
+      if {$kept && ($best eq {} || $cut < [lindex $best 0])} { set best [list $cut $seed $parts $area] }
+    }
+    if {$best eq {}} { error "partition of $name: no seed of $::partition_seeds came within $::partition_tolerance of the share $share" }
+    lassign $best cut seed parts area
+    set out [open $work/$name.part w]
+    puts $out [join $parts "\n"]
+    close $out
     set cells {}
     dict for {vertex inst_name} $vertex_cell {
       if {[lindex $parts [expr {$vertex - 1}]] != 1} continue
       lappend cells $inst_name
       dict set taken $inst_name 1
-      incr area [lindex $weights [expr {$vertex - 1}]]
-    }
-    set cut 0
-    foreach edge $edges {
-      set sides [lsort -unique [lmap vertex $edge { lindex $parts [expr {$vertex - 1}] }]]
-      if {[llength $sides] > 1} { incr cut }
     }
     dict set members $name $cells
-    puts [format "partition %-14s %6d cells, %8.0f um2 (%.1f%% of the cell area), %d nets cut, %d nets of over %d pins left out" \
-      $name [llength $cells] [expr {$area / 10.0}] [expr {100.0 * $area / $total}] $cut $left_out $::partition_max_fanout]
+    puts [format "partition %-14s %6d cells, %8.0f um2 (%.1f%% of the free cell area), %d nets cut at seed %d, %d nets of over %d pins left out" \
+      $name [llength $cells] [expr {$area / 10.0}] [expr {100.0 * $area / $total}] $cut $seed $left_out $::partition_max_fanout]
   }
   return $members
 }

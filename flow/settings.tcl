@@ -139,6 +139,8 @@ set partition_regions {
   south_channel {$ste $core_y0 $sce $south} south-east 0.100
 }
 set partition_balance 1.0
+set partition_seeds 6
+set partition_tolerance 0.01
 set partition_max_fanout 60
 # Sites of padding: each side of a cell in global placement, right of a cell in every legalization
 # before global routing. One site of each lengthened the placed wire by 5% (2.35 m against 2.25 m)
