@@ -502,9 +502,12 @@ repeat. Sharing them would save under 300 um².
 Floorplan
 ---------
 
-The eight macros form a ring with their working ports facing the logic. The tables stand
-at the middle of each edge and the captures in the corners, the reference captures on the
-north and the feedback captures on the south beside the observation port. No macro is
+The eight macros form a ring with their working ports facing the logic. The captures stand
+in the corners, the reference captures on the north and the feedback captures on the south
+beside the observation port. The side tables stand at the middle of the west and east edges.
+Since revision 4 the middle tables stand beside a corner capture, the north table 20 um from
+the north-east capture and the south table 20 um from the south-west one, so that each row
+has one vertical channel of 192.7 um and a gap that holds no rows (see "Table positions"). No macro is
 rotated by 90 degrees, so every macro keeps its met4 ring sides upright under the
 horizontal met5 straps. Every macro top is placed 0.8 um above a multiple of 6.9 um, where
 the SRAM pins meet the routing tracks cleanly, and rows within 4 um of a macro are cut.
@@ -580,17 +583,17 @@ that both tied edges face the core edges, and its read-write edge faces a side c
      -
    * - ``u_table_h1``
      - north
-     - R0
+     - MY
      - read data
      -
-     - control of each port
+     - read control in the wide channel, read-write control in the gap
      - read-write port
    * - ``u_table_v0``
      - south
      - MX
      - read data
      -
-     - control of each port
+     - read-write control in the gap, read control in the wide channel
      - read-write port
    * - ``u_table_h0``
      - west
@@ -611,6 +614,29 @@ The east table was turned to MX in revision 4, so that its read data leave throu
 east side channel, about 460 um nearer the south table's read mouths, between which
 ``u_predistort_v`` stands. Against the same region plan in R0 it took the first global route
 from 42,205 to 37,045 overflowing cells (trials A and A2, run 19).
+
+Table positions
+~~~~~~~~~~~~~~~
+
+The middle tables stand beside a corner capture, with a 20 um gap between them, instead of at
+the middle of their edge. The census gives the reason: a mouth's budget grows with its width,
+but no unit of this netlist that fits a 106 um channel at 66% has an interface much below 150
+nets (run 19), so four channels of 106 um could not hold their logic within about 195 nets
+each. Two channels of 192.7 um, each with a budget of about 355 nets and 63,720 um² of rows,
+can hold a tenth of the logic cut from the netlist with about 200 to 250 nets. The gaps beside
+the tables keep no rows (the rows under 14 um are cut) and carry only the control pins of the
+table and the capture that face them (19 nets, against 38 at 60% of their free met2 and met4
+tracks). The north table stands beside the north-east capture and the south table beside the
+south-west one, so that the wide channels open at the north-west corner of the centre, where
+the west table's read data and the register port enter, and at its south-east corner, beside
+the east table's read data and the observation port. The north table is turned MY, so that its
+read control faces the wide channel and its read-write control the gap; the south table's
+read control faces the wide channel in MX already.
+
+Against run 19's best region plan (B2, 7,858 overflowing cells on the first global route), the
+wide channels alone, with no region, took the first global route to 805 cells, and with the
+channels filled by a partition to 242 (trial S1) and 476 (S2, the present flow); see "Region
+plans".
 
 Table read data leave the macros 0.35 to 0.5 ns after the falling edge and have about
 4.5 ns to spare at placement, which covers the way round through an edge gap to the
@@ -757,9 +783,11 @@ with met1.
 
 The pins enter through the channel mouths of their edge: the modulator on the west, the
 DAC interface on the east, the observation receiver on the south, and the register port,
-clocks, resets and test ports on the north. The register port, ``clk_reg`` and
-``rst_reg_n`` enter through the north-west vertical channel, and ``clk_dsp``, its reset
-and the test ports through the north-east one.
+clocks, resets and test ports on the north. Since revision 4 the register port, ``clk_reg``,
+``rst_reg_n``, ``clk_dsp``, its reset and the test ports (101 pins, 92 um at two met2 tracks)
+all enter through the wide north-west channel, and both observation buses (49 pins) through
+the wide south-east channel, because the gaps beside the middle tables carry only the pins
+of the macros that face them.
 
 Mouth census
 ~~~~~~~~~~~~
@@ -903,44 +931,51 @@ two points.
 Placement
 ~~~~~~~~~
 
-Global placement holds chosen units in regions (``unit_regions`` in ``flow/settings.tcl``).
-Each region is a box drawn over the edges of the macro ring, and its cells are found by the
-units that own them (``flow/units.tcl``), so the regions follow the netlist and the macros
-without coordinates of their own. A cell that serves units of several regions, and every cell
-of a unit that no region names, is placed freely. The regions guide global placement alone and
-are removed before repair and legalization. Global placement counts every placement blockage
-as fixed area inside every region, which leaves a region no room, so the blockages are lifted
-while it runs. The rows under the hard blockages are cut anyway, and the rows of the captures'
-edge gaps are held by fixed fill cells for that time. Global placement runs in its routability
-mode and stops at 5% overflow. The thinning of the rows at the mouths, which earlier runs used,
-is replaced by the regions.
+Global placement holds cells in regions of two kinds (``flow/regions.tcl``). A unit region
+(``unit_regions`` in ``flow/settings.tcl``) takes the cells of named units, found by the units
+that own them (``flow/units.tcl``). A partition region (``partition_regions``) takes the part of
+the netlist that has the fewest nets to the rest, cut by TritonPart from the free cells with a
+given share of their area: the macro pins and ports of the region's passage stand on its side,
+every other pin and every cell already in a region on the other, cell area is the weight, and
+clock nets and nets of more than 60 pins are left out. The cut therefore counts the nets that
+will cross the passage's mouth. TritonPart holds the share only loosely (one seed in six gave
+0.2%, another 90.8%), so each of six seeds is kept only within one point of the share, and the
+least cut among those is taken; its integer-programming start is left out, because it stopped
+on an assertion with the south channel's hypergraph. The regions are boxes drawn over the edges
+of the macro ring, so they follow the macros without coordinates of their own, and they guide
+global placement alone: they are removed before repair and legalization. Global placement counts
+every placement blockage as fixed area inside every region, which leaves a region no room, so
+the blockages are lifted while it runs. The rows under the hard blockages are cut anyway, and
+the rows of the captures' edge gaps are held by fixed fill cells for that time. Global
+placement runs in its routability mode and stops at 5% overflow.
 
-In the present plan (trial B2 below) each predistorter stands between the read-data mouths
-of its two tables, with the wrapper of its middle table, and the precanceller between the
-modulator's two side channels:
+In the present plan each wide vertical channel is a partition region with a tenth of the free
+cell area, and no unit region is set. At ten threads and at four the cut is the same:
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - box
-     - units
-     - cells against rows, run 18's placed netlist
-   * - ``predistort_h``
-     - north-west channel's west edge to the north table's east edge, 200 um below the north
-       table
-     - ``u_predistort_h`` with its ``xpic_index``, ``u_table_h1``
-     - 72,889 against 115,015 um², 63.4%
-   * - ``predistort_v``
-     - south table's west edge to the south-east channel's east edge, 200 um above the south
-       table
-     - ``u_predistort_v`` with its ``xpic_index``, ``u_table_v0``
-     - 71,031 against 113,817 um², 62.4%
-   * - ``precancel``
-     - west table's inner edge to the north-west channel, 90 um above the south-west capture
-       to 80 um below the north-west capture
-     - ``u_precancel``
-     - 42,394 against 70,138 um², 60.4%
+     - cells, share of the free cell area
+     - nets cut
+     - cells against rows at global placement
+   * - ``north_channel``
+     - north-west capture's east edge to the north table's west edge, north table's inner
+       edge to the core edge
+     - 3,879 cells, 38,898 um², 9.0%
+     - 219, at seed 1
+     - 39,839 against 63,720 um², 62.5%
+   * - ``south_channel``
+     - south table's east edge to the south-east capture's west edge, core edge to the south
+       table's inner edge
+     - 3,757 cells, 35,620 um², 9.1%
+     - 206, at seed 4
+     - 36,564 against 63,720 um², 57.4%
+
+The densities count tap cells as cells. Run 19's unit regions (trial B2, each predistorter
+between the read-data mouths of its two tables and the precanceller between the modulator's
+side channels) are kept in the record of that run.
 
 Region plans
 ^^^^^^^^^^^^
@@ -1010,6 +1045,49 @@ channel's 22,000 um² at 66% has an interface much below 150 nets, so a channel 
 density budget cannot keep within the mouth budget of about 195 nets. The gate therefore needs
 a change of the floorplan (table positions, channel widths or fewer rows behind each mouth),
 which revision 4 allows with the outline and the macros kept.
+
+The floorplan was then changed (see "Table positions") and judged at global routing in run 20
+from the same scan netlist, with the census counting a macro pin on an edge that faces the
+centre as the centre's (the centre reaches 2 um into the macros; run 18's census above counts
+such pins with the nearest passage). The two gaps beside the middle tables carry 35 to 37 nets
+against budgets of 36 and 38 in every trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial, threads
+     - regions
+     - nets across the north-west and south-east mouths (budgets 355 and 360)
+     - first global route, overflowing cells
+     - after the repair on global routes: overflow, worst setup at ss, clock skew
+   * - S0, four
+     - none
+     - 385, 416
+     - 805
+     - 1,319, -5.14 ns, 0.62 ns
+   * - S1, four
+     - each wide channel a partition region of 9.2% of the cell area, taps counted in it
+     - 318, 264
+     - 242
+     - 667, -2.27 ns, 0.62 ns
+   * - S2, ten (the present flow)
+     - each wide channel a partition region of 10% of the free cell area, taps left out; the
+       side channels' inner mouths under a blockage
+     - 362, 248
+     - 476
+     - 808, -3.23 ns, 0.42 ns
+
+The wide channels took the first global route from thousands of overflowing cells to hundreds,
+and the partitions, which keep the channels' logic whole, lowered it further. None reached the
+gate of 116 cells after the repair. In S1 the overflow after the repair lay where the side
+channels open into the centre's corners, among the captures' and tables' pin registers; S2
+keeps those mouths clear, and its overflow lies at the north-west mouth, whose 362 nets exceed
+its budget by 7: the partition cut 219 nets, and the placement adds about 140 more (buffer
+trees of the nets of over 60 pins, which the cut leaves out, and cells legalized beside the
+mouth). The worst paths after the repair are high-fanout selects into the multiplies
+(``u_lms.slot_token_q[10]`` into the product registers of a ``u_cmac_b``: -2.27 ns in S1,
+-3.23 ns in S2; and in S1 the west table's ``forward_q`` into ``u_predistort_h``'s products), whose wires keep slews
+of 1.1 to 1.6 ns after one round of repair.
 
 No 100 um bin may stand more than 5 points above the mean of its region, and cells must
 fill less than 55% of the rows within 10 um of the registers of each ``xpic_index``
