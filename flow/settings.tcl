@@ -188,7 +188,8 @@ set report_paths_count 20
 set repair_setup_passes 10
 # Rounds of repair on global routes, each on the routes of the round before. A second round changed
 # 12,984 cells again and took the overflow from 4,421 to 8,669 cells and setup to -5.14 ns (run 16,
-# attempt D, against -4.24 ns after one round in attempt B), so there is one.
+# attempt D, against -4.24 ns after one round in attempt B), and on the wide channels from 808 to
+# 1,545 cells and from -3.23 to -5.35 ns (run 20, trial S2b against S2), so there is one.
 set repair_rounds 1
 # Reach of the legalizer for new and changed cells, {x y} in um, out of the routing-only areas
 set legal_reach {1500 300}
