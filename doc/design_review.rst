@@ -403,7 +403,9 @@ before any run (the X rows).
        check judges the density of each unit region.
      - Run 19: the region tables of trials A to C2 in the plan, "Region plans". Trial A
        filled each channel and patch to 58 to 62% with a whole multiply and overflowed the
-       channels themselves. Open.
+       channels themselves. Run 20: each wide channel is a partition region at 57 to 63% at
+       global placement (the plan, "Placement"), and the floorplan check's region items judge
+       it; both regions fail its evenness rule (15 and 19 points against 5). Open.
    * - X2
      - Pin registers within one channel width of their pins is impossible for read data.
      - serious
@@ -413,17 +415,20 @@ before any run (the X rows).
    * - X3
      - A 55 um north-west channel cannot carry its own nets.
      - moderate
-     - The channels keep 106.3 um; the mouth census counts the north-west channel's own
-       nets.
+     - The channels keep 106.3 um in run 19; in run 20 the middle tables moved along their
+       edge, so that the north-west channel is 192.7 um and takes every north pin (101), and
+       the mouth census counts its own nets.
      - Census of run 18: 229 nets across the north-west mouth, 61 of them macro pin nets.
-       No channel was resized.
+       Run 20, trial S2: 362 nets across the 192.7 um mouth against 355. Open.
    * - X4
      - Turning a middle table overloads its gap and the busiest mouth.
      - moderate
      - No middle table was turned. The east table was mirrored (MX), which keeps its
-       read-write port on a side channel.
+       read-write port on a side channel, and in run 20 the north table was mirrored (MY),
+       which keeps its read-write port towards the centre and puts its read control on the
+       wide channel.
      - Run 19, trials A and A2: 42,205 and 37,045 overflowing cells on the first global
-       route.
+       route. Run 20: the gaps beside the moved tables carry 35 to 37 nets against 36 and 38.
    * - X5
      - Writing before extracting does not keep the router's patches where repair follows.
      - moderate

@@ -1078,16 +1078,16 @@ against budgets of 36 and 38 in every trial.
      - 808, -3.23 ns, 0.42 ns
 
 The wide channels took the first global route from thousands of overflowing cells to hundreds,
-and the partitions, which keep the channels' logic whole, lowered it further. None reached the
-gate of 116 cells after the repair. In S1 the overflow after the repair lay where the side
-channels open into the centre's corners, among the captures' and tables' pin registers; S2
-keeps those mouths clear, and its overflow lies at the north-west mouth, whose 362 nets exceed
-its budget by 7: the partition cut 219 nets, and the placement adds about 140 more (buffer
-trees of the nets of over 60 pins, which the cut leaves out, and cells legalized beside the
-mouth). The worst paths after the repair are high-fanout selects into the multiplies
-(``u_lms.slot_token_q[10]`` into the product registers of a ``u_cmac_b``: -2.27 ns in S1,
--3.23 ns in S2; and in S1 the west table's ``forward_q`` into ``u_predistort_h``'s products), whose wires keep slews
-of 1.1 to 1.6 ns after one round of repair.
+and the partitions, which give each channel a part of the netlist with few nets to the rest,
+lowered it further. None reached the gate of 116 cells after the repair. In S1 the overflow
+after the repair lay where the side channels open into the centre's corners; S2 keeps those
+mouths clear, and its overflow lies at the north-west mouth, whose 362 nets exceed its budget
+by 7: the partition cut 219 nets, and 135 of the crossing nets are driven by buffers that the
+repair after global placement added. The worst paths after the repair are high-fanout selects
+into the multiplies (``u_lms.slot_token_q[10]`` into the product registers of a
+``u_cmac_b``: -2.27 ns in S1, -3.23 ns in S2; and in S1 the west table's ``forward_q`` into
+``u_predistort_h``'s products), whose wires keep slews of 1.1 to 1.6 ns after one round of
+repair.
 
 No 100 um bin may stand more than 5 points above the mean of its region, and cells must
 fill less than 55% of the rows within 10 um of the registers of each ``xpic_index``
