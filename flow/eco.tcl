@@ -13,8 +13,7 @@ set eco_nets {}
 set rerouted {}
 set fill_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
   sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-# Farthest that legalization may move a new cell, and the fill taken out round the new cells, in um
-set eco_window 60
+# Fill taken out round the new cells, in um
 set fill_margin 30
 # On a converged base route, stop the detailed router after its third pass. On a routed database
 # its first three passes route and repair only the nets without wires, and later ones rip up any
@@ -28,23 +27,6 @@ set base_report $base_dir/reports/route_drc.rpt
 if {![file exists $base_report]} {
   puts "eco: ERROR no detailed-routing report of the base revision at $base_report"
   exit 1
-}
-# The markers of a router report, each as its key (type, corners and layer) and the names of
-# the nets in it
-proc read_markers {file} {
-  set report [open $file]
-  set markers [lrange [split [string map {"violation type:" \x01} [read $report]] \x01] 1 end]
-  close $report
-  set read {}
-  foreach marker $markers {
-    if {![regexp {^\s*(\S+).*bbox = \(([^)]*)\) - \(([^)]*)\) on Layer (\S+)} $marker -> type low high layer]} {
-      puts "eco: ERROR unparsed marker in $file: [string range $marker 0 200]"
-      exit 1
-    }
-    set key [list $type [string map {" " ""} $low] [string map {" " ""} $high] $layer]
-    lappend read [list $key [lmap {- name} [regexp -all -inline {net:(\S+)} $marker] { set name }]]
-  }
-  return $read
 }
 set base_marker_keys {}
 set base_markers 0
@@ -319,54 +301,6 @@ proc detailed_passes {} {
   }
   puts "eco: [llength $markers] markers after the ECO's route, $inherited of them as the base route left them"
   return $markers
-}
-
-# Signal nets whose wires on li1 or met1, or whose vias down to them, cross the given cells.
-# Their wires would short the new cells' pins, and the router's first passes keep them.
-proc nets_over {cells} {
-  set margin [dbu 0.14]
-  set boxes {}
-  foreach inst $cells {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set crossing {}
-  set clocks 0
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    $itr begin [$net getWire]
-    set hit 0
-    while {!$hit && [$itr getNextPath $path]} {
-      while {!$hit && [$itr getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          set layer [expr {$via eq "NULL" ? [[$shape getVia] getBottomLayer] : [$via getBottomLayer]}]
-        } else {
-          set layer [$shape getTechLayer]
-        }
-        if {[$layer getName] ni {li1 met1}} continue
-        foreach box $boxes {
-          lassign $box x0 y0 x1 y1
-          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
-            set hit 1
-            break
-          }
-        }
-      }
-    }
-    if {!$hit} continue
-    if {[$net getSigType] eq "CLOCK"} {
-      incr clocks
-      continue
-    }
-    lappend crossing $net
-  }
-  puts "eco: [llength $crossing] signal nets and $clocks clock nets cross the new cells"
-  return $crossing
 }
 
 # Route the given nets again along their guides

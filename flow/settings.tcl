@@ -184,3 +184,10 @@ set legal_reach {1500 300}
 # threads 13 passes took about three hours (run 17), which keeps make signoff of both revisions
 # within six hours; a pass count, unlike a time limit, repeats at a pinned thread count.
 set route_passes 13
+
+# ECO
+# Cells that the ECO and its repair may add and move against the base database
+set eco_cells_added_limit 200
+set eco_cells_moved_limit 500
+# Farthest that legalization may move a new or resized cell, in um
+set eco_window 60

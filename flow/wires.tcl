@@ -1,4 +1,4 @@
-# Wire rewriting for the detailed router
+# Wires and markers of the detailed router
 
 # Write every signal wire again as one path per segment and one per via, each with its layer
 # named. The detailed router reads a stored path with its own layer tracking, which takes a
@@ -88,4 +88,70 @@ proc split_wires {} {
     incr written
   }
   puts "wires: $written wires written again with one segment or via a path, $patched with patches kept"
+}
+
+# The markers of a router report, each as its key (type, corners and layer) and the names of
+# the nets in it
+proc read_markers {file} {
+  set report [open $file]
+  set markers [lrange [split [string map {"violation type:" \x01} [read $report]] \x01] 1 end]
+  close $report
+  set read {}
+  foreach marker $markers {
+    if {![regexp {^\s*(\S+).*bbox = \(([^)]*)\) - \(([^)]*)\) on Layer (\S+)} $marker -> type low high layer]} {
+      puts "wires: ERROR unparsed marker in $file: [string range $marker 0 200]"
+      exit 1
+    }
+    set key [list $type [string map {" " ""} $low] [string map {" " ""} $high] $layer]
+    lappend read [list $key [lmap {- name} [regexp -all -inline {net:(\S+)} $marker] { set name }]]
+  }
+  return $read
+}
+
+# Signal nets whose wires on li1 or met1, or whose vias down to them, cross the given cells.
+# Their wires would short the new cells' pins, and the router's first passes keep them.
+proc nets_over {cells} {
+  set margin [dbu 0.14]
+  set boxes {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set crossing {}
+  set clocks 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $itr begin [$net getWire]
+    set hit 0
+    while {!$hit && [$itr getNextPath $path]} {
+      while {!$hit && [$itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set layer [expr {$via eq "NULL" ? [[$shape getVia] getBottomLayer] : [$via getBottomLayer]}]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if {[$layer getName] ni {li1 met1}} continue
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {!$hit} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clocks
+      continue
+    }
+    lappend crossing $net
+  }
+  puts "wires: [llength $crossing] signal nets and $clocks clock nets cross the new cells"
+  return $crossing
 }

@@ -1,7 +1,7 @@
 # ECO cell count against the base database
 source [file join [file dirname [info script]] .. flow settings.tcl]
-set cells_added_limit 200
-set cells_moved_limit 500
+set cells_added_limit $eco_cells_added_limit
+set cells_moved_limit $eco_cells_moved_limit
 set fill_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
   sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set failures 0
