@@ -17,7 +17,7 @@ help:
 	@echo "make eco-room      setup room for the index rounding ECO on STAGE (placed unless given)"
 	@echo "make ci            what continuous integration runs"
 	@echo "make handoff       hand-off views of the revision in FLOW_BUILD, and their check"
-	@echo "make eco           the ECO revision: patched synthesis, ECO stage and cell count"
+	@echo "make eco           the ECO revision: patched synthesis, ECO stage, timing repair and cell count"
 	@echo "make eco-bench     testbench runs on the patched sources of the ECO revision"
 	@echo "make eco-bench-taps  the testbench at one, two and three taps on the patched sources"
 	@echo "make signoff       both revisions to GDS and the whole sign-off of each"

@@ -1356,6 +1356,34 @@ retry with a 240 um window put it 663.5 um from its pin. Why no nearer site was 
 established, because run 14's database was not kept. The diodes' nets are then routed once
 more in the same way.
 
+The ECO stage writes ``patched.odb``, and a repair stage (``flow/eco_repair.tcl``) then
+mends the timing of the paths through the new cells. The patched database is extracted in a
+session of its own, and the repair session reads it with the SPEF of each corner. The
+resizer may change only the new cells, every cell on their nets and the gates of the paths
+through them that miss setup in functional mode. Every other cell and net is held with
+``dont_touch`` for the session. A net is open only when every pin on it is on a cell that may
+change, because the resizer stops (RSZ-3006) when it buffers in front of a load that it may
+not touch. Registers keep their masters, so the sinks of the clock tree stay as they were.
+
+The stage takes out the fill and decaps, then repairs slew, capacitance, setup to a margin
+of 0.1 ns and hold in functional mode at every corner. A resized cell keeps its extracted
+wires during the repair, while a net that gains a buffer has no wire until it is routed
+(EST-0027), so sizing is judged on extracted parasitics and buffering is not. The new and
+resized cells are then legalized with every other cell locked, in a window of 60 um that
+doubles up to 240 um where a crowded instance leaves no site. The nets whose pins changed or
+moved, and the nets whose met1 or li1 wires cross a changed cell, lose their wires and are
+routed again with as many router passes as the ECO stage ran. The rows are filled again,
+and the stage writes ``final.odb`` and streams the GDS. Cells that the repair adds share the
+limit of 200 with those of the ECO stage, and ``scripts/count_eco.tcl`` counts the repaired
+database against the base.
+
+Shift mode is timed in the repair session but not repaired, because the resizer stops with
+ORD-2018 on its next command once the timer has been cleared for a second mode. The paths
+through the new cells have the same hold in both modes, and the setup of shift mode has
+over 30 ns of slack on them. ``flow/eco_timing.tcl`` reports the patched and the repaired
+database alike, with the worst setup and hold slack of each corner and mode over all paths
+and through the new cells.
+
 The base design must leave the rounding its time. From the square registers of each
 instance to the index and table address registers that they feed, the worst setup slack at
 ss in functional mode must be at least the delay that the rounding puts after the adder.

@@ -229,10 +229,17 @@ ECO_BUILD ?= build/xpic_tx_eco
 eco_patch := eco/xpic_index_round.patch
 eco_sources := design.json scripts/run_bench.sh scripts/run_reset_x.sh $(wildcard rtl/*.sv model/*.sv tb/*.sv)
 eco_env := FLOW_THREADS=$(FLOW_THREADS) BUILD_DIR=$(ECO_BUILD) BASE_BUILD_DIR=$(FLOW_BUILD)
+eco_patched_spef := $(flow_corners:%=$(ECO_BUILD)/patched_%.spef)
 eco_spef := $(flow_corners:%=$(ECO_BUILD)/final_%.spef)
-flow_inputs_eco := flow/eco.tcl flow/wires.tcl flow/stream.py $(flow_common) $(FLOW_BUILD)/final.odb $(ECO_BUILD)/kit/xpic_tx.lyt
+flow_inputs_eco := flow/eco.tcl flow/wires.tcl $(flow_common) $(FLOW_BUILD)/final.odb
+flow_inputs_eco_patched_spef := flow/extract.tcl $(flow_common) $(ECO_BUILD)/patched.odb
+flow_inputs_eco_repair := flow/eco_repair.tcl flow/wires.tcl flow/stream.py $(flow_common) $(flow_sdc) $(ECO_BUILD)/patched.odb $(eco_patched_spef) $(ECO_BUILD)/kit/xpic_tx.lyt
 flow_inputs_eco_spef := flow/extract.tcl $(flow_common) $(ECO_BUILD)/final.odb
+flow_inputs_eco_patched_timing := flow/eco_timing.tcl $(flow_common) $(flow_sdc) $(ECO_BUILD)/patched.odb $(eco_patched_spef) $(FLOW_BUILD)/reports/repaired_timing.txt
 flow_inputs_eco_timing := flow/eco_timing.tcl $(flow_common) $(flow_sdc) $(ECO_BUILD)/final.odb $(eco_spef) $(FLOW_BUILD)/reports/repaired_timing.txt
+
+# Run one OpenROAD stage of the ECO revision: log name, script and any further variables
+eco_openroad = mkdir -p $(ECO_BUILD)/logs && $(eco_env) $(3) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/$(1).log $(2)
 
 .PHONY: eco eco-sources eco-synth eco-stage eco-bench eco-bench-taps check-eco
 
@@ -242,7 +249,7 @@ ifneq ($(abspath $(ECO_BUILD)),$(abspath $(FLOW_BUILD)))
 eco: eco-synth eco-stage check-eco
 eco-sources: $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
-eco-stage: $(ECO_BUILD)/final.odb $(ECO_BUILD)/reports/eco_timing.txt
+eco-stage: $(ECO_BUILD)/final.odb $(ECO_BUILD)/reports/patched_timing.txt $(ECO_BUILD)/reports/final_timing.txt
 
 # Copy the sources and apply the patch, failing on any hunk that does not apply exactly
 $(ECO_BUILD)/src/design.json: $(eco_patch) $(eco_sources)
@@ -267,17 +274,27 @@ $(ECO_BUILD)/%.inputs: $$(flow_inputs_$$*) flow-force
 	@sha256sum $(flow_inputs_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Patch the routed base database and stream the ECO revision
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/xpic_tx.gds &: $(ECO_BUILD)/eco.inputs
-	mkdir -p $(ECO_BUILD)/logs
-	$(eco_env) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco.log flow/eco.tcl
+# Patch the routed base database
+$(ECO_BUILD)/patched.odb: $(ECO_BUILD)/eco.inputs
+	$(call eco_openroad,eco,flow/eco.tcl)
 
-# Extract the ECO revision in a session of its own and time it against the base revision
+# Extract the patched database in a session of its own, repair the timing of the paths through
+# the new cells on its parasitics, and stream the repaired ECO revision
+$(eco_patched_spef) &: $(ECO_BUILD)/eco_patched_spef.inputs
+	$(call eco_openroad,patched_spef,flow/extract.tcl,STAGE=patched)
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/xpic_tx.gds &: $(ECO_BUILD)/eco_repair.inputs
+	$(call eco_openroad,eco_repair,flow/eco_repair.tcl)
+
+# Extract the ECO revision and time both ECO databases against the base revision
 $(eco_spef) &: $(ECO_BUILD)/eco_spef.inputs
-	$(eco_env) STAGE=final $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_spef.log flow/extract.tcl
+	$(call eco_openroad,final_spef,flow/extract.tcl,STAGE=final)
 
-$(ECO_BUILD)/reports/eco_timing.txt: $(ECO_BUILD)/eco_timing.inputs
-	$(eco_env) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_timing.log flow/eco_timing.tcl
+$(ECO_BUILD)/reports/patched_timing.txt: $(ECO_BUILD)/eco_patched_timing.inputs
+	$(call eco_openroad,patched_timing,flow/eco_timing.tcl,STAGE=patched)
+
+$(ECO_BUILD)/reports/final_timing.txt: $(ECO_BUILD)/eco_timing.inputs
+	$(call eco_openroad,final_timing,flow/eco_timing.tcl,STAGE=final)
 
 # Run the testbench on the patched copy, with the kit's SRAM read and with unknown data on a collision
 eco-bench: $(ECO_BUILD)/src/design.json
@@ -288,7 +305,7 @@ eco-bench: $(ECO_BUILD)/src/design.json
 eco-bench-taps: $(ECO_BUILD)/src/design.json
 	@status=0; for taps in 1 2 3; do TAPS=$$taps bash $(ECO_BUILD)/src/scripts/run_bench.sh || status=1; done; exit $$status
 
-# Count the cells that the ECO added and moved against the base database
+# Count the cells that the ECO and its repair added and moved against the base database
 check-eco: $(ECO_BUILD)/final.odb
 	BASE_DB=$(FLOW_BUILD)/final.odb ECO_DB=$(ECO_BUILD)/final.odb $(OPENROAD) -exit -no_init -threads 1 \
 	  -log $(ECO_BUILD)/logs/check_eco.log scripts/count_eco.tcl

@@ -120,7 +120,7 @@ The test command is `bash .ci/run`, which runs `make ci`. You need:
 | `make ci` | all of the above, as continuous integration runs it (about 17 minutes) |
 | `make route` | the flow on through the clock tree, global routing and detailed routing (13 passes at most, three to four hours) |
 | `make signoff` | both revisions to GDS, then the sign-off command and the own checks on each (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
-| `make eco` | the ECO revision: patched sources, their synthesis, the ECO stage on the base database and its cell count |
+| `make eco` | the ECO revision: patched sources, their synthesis, the ECO stage on the base database, its timing repair and its cell count |
 | `make eco-bench` | the testbench runs on the patched sources, the index rounding cases included |
 | `make eco-bench-taps` | the testbench at one, two and three taps on the patched sources |
 | `make handoff` | the hand-off views of the revision in `FLOW_BUILD` and their check (`doc/integration.rst`) |
