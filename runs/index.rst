@@ -188,6 +188,15 @@ not reach.
      - 1,941 router markers base, 1,981 ECO; 2,373 and 429 of the kit's deck
      - 493,598 base, 494,867 ECO
      - r18_release
+   * - 18b
+     - ECO timing repair on run 18's databases
+     - -4.72 (-0.24 through the new cells, was -3.15)
+     - -334 (was -468)
+     - -0.015 (ff)
+     - -
+     - 1,775 router markers (patched route: 1,981)
+     - -
+     - r18b_eco_repair
    * - 19
      - mouth census, and three region plans at global routing from run 18's scan database
      - -3.55 (B2, global routes)
