@@ -76,6 +76,11 @@ verdict "cells added" [expr {[llength $added] <= $cells_added_limit}] "[llength 
 verdict "cells moved" [expr {[llength $moved] <= $cells_moved_limit}] "[llength $moved] (at most $cells_moved_limit)"
 verdict "cells removed" [expr {[llength $removed] == 0}] "[llength $removed]"
 
+# The macros are frozen, whatever else moves
+set moved_macros [lmap name $moved { expr {[[[$blocks(eco) findInst $name] getMaster] isBlock] ? $name : [continue]} }]
+verdict macros [expr {![llength $moved_macros]}] \
+  "[llength $moved_macros] moved[expr {[llength $moved_macros] ? ": [join $moved_macros {, }]" : ""}]"
+
 # Every added diode stands beside a gate pin of its net: the nearest input pin of another cell
 # on the net, from the diode's centre, no farther than diode_reach
 set diode_reach 10.0

@@ -83,6 +83,12 @@ else
   echo "test_own_checks: FAIL, eco_count_over does not reject 501 moved cells"
   failures=$((failures + 1))
 fi
+if grep "FAIL macros: 1 moved" "$work/eco_count_over.log"; then
+  echo "test_own_checks: PASS, eco_count_over rejects the moved macro"
+else
+  echo "test_own_checks: FAIL, eco_count_over does not reject a moved macro"
+  failures=$((failures + 1))
+fi
 if grep "FAIL diodes beside their gates: 1 of 1 added diodes farther than" "$work/eco_count_over.log"; then
   echo "test_own_checks: PASS, eco_count_over rejects the diode far from its gate"
 else

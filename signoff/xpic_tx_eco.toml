@@ -16,9 +16,9 @@ gds = "$build/xpic_tx.gds"
 # What the ECO keeps from the base revision
 [frozen]
 start = "$base/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
-reason = "the index rounding ECO adds cells beside the four index instances and routes their nets again, and keeps the macros, pins, power grid and clock tree of the base revision"
+reason = "the index rounding ECO adds cells beside the four index instances, its timing repair resizes and moves cells on the paths through them (the requirements allow 500 moved, counted by the cells_moved goal below and by scripts/count_eco.tcl, which also fails a moved macro), and it routes their nets again; it keeps the pins, power grid and clock tree of the base revision"
 
 # Size of the ECO
 [[goal]]

@@ -1,4 +1,4 @@
-# ECO that adds and moves too many cells, and puts a diode far from the gates of its net
+# ECO that adds and moves too many cells, moves a macro, and puts a diode far from the gates of its net
 
 # Add 200 buffers beside the first placed cell, 201 cells with the diode below
 set master [[$block getDataBase] findMaster sky130_fd_sc_hd__buf_1]
@@ -12,15 +12,23 @@ for {set index 0} {$index < 200} {incr index} {
   $buffer setPlacementStatus PLACED
 }
 
-# Move 501 standard cells by one site
+# Move 500 standard cells and one macro by one site, 501 cells in all
 set moved 0
 foreach inst [$block getInsts] {
-  if {$moved > 500} break
+  if {$moved >= 500} break
   if {![$inst isPlaced] || [[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $fill_masters} continue
   if {[string match eco_bad_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   $inst setLocation [expr {$x + 460}] $y
   incr moved
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + 460}] $y
+  break
 }
 
 # Put a diode on the net of a placed cell's first input, 400 um to its right
