@@ -84,6 +84,22 @@ Global routes over the macros, counted by the new line of the global-route stage
 than 10 um inside a macro on met1 to met4): run 18 33 boxes on 9 nets, S0 47 on 15, S2 17 on 5,
 S2b 40 on 9.
 
+ECO timing room on S2's repaired global route (``scripts/eco_room.tcl``, STAGE=grouted, parasitics
+of the global routes, so an estimate before extraction):
+
+.. code-block:: text
+
+   PASS u_lms.g_pol[0].u_index: worst setup slack 2.870 ns from its squares, the rounding adds 2.114 ns (round chain), margin 0.757 ns
+   PASS u_lms.g_pol[1].u_index: worst setup slack 2.273 ns from its squares, the rounding adds 2.028 ns (round chain), margin 0.246 ns
+   FAIL u_predistort_h.u_index: worst setup slack 1.551 ns from its squares, the rounding adds 2.132 ns (round chain), margin -0.581 ns
+   FAIL u_predistort_v.u_index: worst setup slack 0.796 ns from its squares, the rounding adds 2.505 ns (round chain), margin -1.709 ns
+
+Run 18's repaired database was short at all four (-1.35 to -3.07 ns, run 19).
+
+The clock at S2's repaired global route: clk_dsp sinks from 3.034 to 3.454 ns at ss with the
+derates, skew 0.420 ns, within the targets of 3.5 and 0.6 ns on the global routes' parasitics;
+the targets are judged on sign-off's extraction.
+
 Detailed route of B2, stopped
 -----------------------------
 
@@ -101,9 +117,46 @@ It was stopped in its fifth pass, about 70 minutes in, as not converging.
 Detailed route of S2
 --------------------
 
-The flow's route stage at ten threads on S2's repaired global route (808 overflowing cells), as
-the best plan carried to its budget of 13 passes:
+The flow's route stage at ten threads (commit 9f4b65f) on S2's repaired global route (808
+overflowing cells, the gate missed), as the best plan carried towards its budget of 13 passes.
+Markers after each pass and the time at which the router wrote its report:
 
 .. code-block:: text
 
    pass 0   42,486
+   pass 1   26,074   17:56
+   pass 2   24,984   18:04
+   pass 3   12,081   18:15
+   pass 4    7,872   18:24
+   pass 5    7,153   18:33
+   pass 6    6,523   18:43
+   pass 7    6,245   18:52
+   pass 8    6,139   19:06
+   pass 9    5,976   19:32
+   pass 10   at 20% with 5,976 at 19:50, stopped
+
+The route started at 17:41. The last three passes gained 3% and took 14, 26 and more than 18
+minutes, so at that rate the three passes left of the budget would have run past the session,
+and the route was stopped in its eleventh pass as not converging. It leaves three times run
+18's 1,941 markers, although its global route overflowed less (808 against 1,164 cells).
+
+Markers of pass 9 by ``scripts/marker_map.tcl``, and ``r20_markers_s2.png`` by
+``scripts/marker_picture.py``:
+
+.. code-block:: text
+
+   5976 markers: 2,964 met1 shorts, 1,490 met2 shorts, 510 met1 and 394 met2 spacing, 351 met3 shorts, 138 met4 shorts
+   3,139 between the channels and the centre, 2,594 in the vertical channel u_cap_ref_h/u_table_h1,
+   113 in the centre, 73 over u_table_h1, 21 in the channel u_table_v0/u_cap_fb_v, 20 over u_table_v0, 16 over u_cap_ref_h
+   100 um bins: (800, 1000) 1,294, (700, 1000) 1,262, (1200, 400) 1,009, (700, 900) 899, (800, 900) 835, (900, 900) 279
+
+About 4,590 of the markers lie in the 300 by 200 um from (700, 900) um: the north-west mouth and
+the lowest 100 um of the north channel, beside the north-west capture's east edge, where the
+channel's partition stands densest (bins to 83.7% at placement) and 362 nets cross a mouth
+budgeted for 355. Another 1,009 lie at the south-east channel's mouth beside the south table's
+north-east corner. The rest of the core is nearly clean. The cause therefore stays the demand
+at the mouths: the wide channels halved the mouths, but the north-west one carries more than its
+budget and its channel is densest beside it, and the next floorplan step is a lower share and an even density in the channels near
+their mouths, judged at global routing with the census.
+
+No repair after routing, fill or sign-off was run on this route, since it is past no gate.

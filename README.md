@@ -82,15 +82,24 @@ run has been made since. Main now extracts parasitics in sessions of their own t
 only SPEF (`flow/extract.tcl`). Taken through on run 18's route, this removed every met3
 minimum-area fault (sign-off's routing check 3,837 to 1,860, DRC 2,373 to 387 markers) and
 brought the flow's repaired timing to sign-off's figure (run 19, `runs/r19_regions.rst`).
-Each scan chain now ends on the flop nearest its `scan_out` port, and `scripts/eco_room.tcl`
+Each scan chain ends on a flop near its `scan_out` port, and `scripts/eco_room.tcl`
 measures the setup room that the rounding ECO needs at each index instance (all four short
-on run 18's repaired database). Revision 4 of the plan (`doc/plan.rst`, "Mouth census" and
-"Region plans") counted the nets across each channel mouth (229 to 379 on run 18's
-placement, against a budget of about 195) and judged three region plans at global routing.
-All three missed the gate before detailed routing by far (7,858 to 42,205 overflowing cells
-against at most 116), so no new route was made. The flow's placement is the plan with the
-least overflow (trial B2), and the east table is mirrored. The README's figures and the
-release stay those of run 18 until a full run replaces them.
+on run 18's repaired database). Revision 4 of the plan (`doc/plan.rst`, "Mouth census",
+"Table positions" and "Region plans") counted the nets across each channel mouth (229 to
+379 on run 18's placement, against a budget of about 195). Three region plans missed the
+gate before detailed routing by far (run 19). In run 20 (`runs/r20_wide_channels.rst`) the
+middle tables moved beside a corner capture, which leaves one 192.7 um channel a row, and
+each wide channel takes the part of the netlist with the fewest nets to the rest, cut by
+TritonPart. The first global route fell from 7,858 overflowing cells (run 19's best plan)
+and 999 (run 18) to 476, and setup after the repair on global routes from -4.10 (run 18) to
+-3.23 ns, with clock skew 0.42 ns; the gate of 116 cells after the repair is still missed
+(808). Its detailed route, the best plan carried towards its budget, stalled at 5,976
+markers after ten passes, most at the north-west mouth, and was stopped (run 18: 1,941).
+The ECO stage now repairs the timing of the paths through its new cells in a session of its
+own (on run 18's databases: -3.15 to -0.24 ns through the new cells, 140 cells added and 20
+moved in all, `runs/r18b_eco_repair.rst`).
+The README's figures and the release stay those of run 18 until a full
+run replaces them.
 
 **RTL freeze.** The RTL was frozen at commit 1a6d21f. It changed once after the freeze, at
 commit f4362b8, to make the captures single-ported, because the routing reports of runs
