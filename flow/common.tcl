@@ -596,3 +596,14 @@ proc legalize_changed {before reach} {
   global_connect
   return [expr {[dict size $after] - [llength $locked]}]
 }
+
+# Stream build_dir/final.def to build_dir/DESIGN.gds, merging the cell and SRAM layouts
+proc stream_gds {} {
+  set gds_files [list $::platform_dir/gds/sky130_fd_sc_hd.gds]
+  foreach master $::sram_masters {
+    lappend gds_files $::sram_dir/gds/$master.gds
+  }
+  step "stream $::design.gds"
+  puts [exec klayout -zz -rd design=$::design -rd lyt=$::kit_dir/$::design.lyt -rd def_file=$::build_dir/final.def \
+    -rd gds_files=$gds_files -rd gds_file=$::build_dir/$::design.gds -r $::root/flow/stream.py 2>@1]
+}
