@@ -100,6 +100,18 @@ The clock at S2's repaired global route: clk_dsp sinks from 3.034 to 3.454 ns at
 derates, skew 0.420 ns, within the targets of 3.5 and 0.6 ns on the global routes' parasitics;
 the targets are judged on sign-off's extraction.
 
+Clock-pin slew at tt on S2's repaired global route (one session a corner, global-route
+parasitics): 1,231 of the 5,006 flop clock pins over 150 ps, worst 199.2 ps at
+``u_lms.history_im[1][4]``, and 7 of the 12 SRAM clock pins, worst 438.5 ps at ``u_table_v1``
+clk1. The slow flop pins hang from clkbuf_8 leaves of 15 to 20 sinks (80 to 103 fF) and
+clkbuf_4 leaves of 9 to 12; the SRAM clock pins are driven over about 500 um of side channel.
+Branch ``h_clock2`` (commit 7993701, not merged) sizes each leaf to its sinks (clkbuf_4 up to 8,
+clkbuf_8 up to 12, clkbuf_16 above and at every SRAM clock pin): no flop pin over 150 ps (worst
+131.4 ps) and one SRAM pin at 155.4 ps, but skew at ss 0.400 to 0.536 ns (0.562 ns with the
+derates, insertion to 3.505 ns), hold +0.053 to +0.014 ns and overflow 808 to 864, because the
+larger leaves load four trunks of about 1.3 mm that carry 410 to 450 fF on global routes. Not
+merged until the trunks are repeated or balanced on global routes.
+
 Detailed route of B2, stopped
 -----------------------------
 
