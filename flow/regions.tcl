@@ -96,16 +96,41 @@ proc report_regions {block members} {
   }
 }
 
-# Name and box in um of every region, unit regions first, then partition regions
+# Name and box in um of every region, unit regions first, then partition regions. Each box is cut
+# to the rows inside it, because global placement spreads a region's cells over its whole box:
+# with the channel's mouths in the box, a sixth of its cells were placed where no row stands and
+# legalization packed them into the rows beside the mouths (bins to 97%).
 proc region_boxes {} {
   set boxes {}
   foreach {name expressions patterns} $::unit_regions {
-    lappend boxes $name [region_box $expressions]
+    lappend boxes $name [row_extent [region_box $expressions]]
   }
   foreach {name expressions passage share} $::partition_regions {
-    lappend boxes $name [region_box $expressions]
+    lappend boxes $name [row_extent [region_box $expressions]]
   }
   return $boxes
+}
+
+# Smallest box in um that holds every row area inside a box
+proc row_extent {box} {
+  lassign [lmap value $box { dbu $value }] x0 y0 x1 y1
+  set extent {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    set rx0 [expr {max($x0, [$row_box xMin])}]
+    set ry0 [expr {max($y0, [$row_box yMin])}]
+    set rx1 [expr {min($x1, [$row_box xMax])}]
+    set ry1 [expr {min($y1, [$row_box yMax])}]
+    if {$rx1 <= $rx0 || $ry1 <= $ry0} continue
+    if {$extent eq {}} {
+      set extent [list $rx0 $ry0 $rx1 $ry1]
+    } else {
+      lassign $extent ex0 ey0 ex1 ey1
+      set extent [list [expr {min($ex0, $rx0)}] [expr {min($ey0, $ry0)}] [expr {max($ex1, $rx1)}] [expr {max($ey1, $ry1)}]]
+    }
+  }
+  if {$extent eq {}} { error "region box $box holds no row" }
+  return [lmap value $extent { um $value }]
 }
 
 # Zone of the centre of an odb box in um
