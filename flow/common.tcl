@@ -523,6 +523,30 @@ proc remove_buffer_chains {} {
   if {[llength $chained]} { remove_buffers {*}$chained }
 }
 
+# Remove each repair buffer that is the only load of another buffer standing within the given
+# distance in um. Repair places repeaters along a net's route, and those over a channel without
+# rows are legalized into the first rows at its end, where they stand in chains of two to four.
+proc remove_piled_repeaters {distance} {
+  set reach [dbu $distance]
+  set piled {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(wire|rebuffer|split|load_slew|max_length|max_cap|fanout)} [$inst getName]] || ![is_buffer $inst]} continue
+    set net [[$inst findITerm A] getNet]
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$loads != 1 || $driver eq "" || ![is_buffer $driver]} continue
+    set here [$inst getBBox]
+    set there [$driver getBBox]
+    if {abs([$here xMin] - [$there xMin]) + abs([$here yMin] - [$there yMin]) < $reach} { lappend piled [$inst getName] }
+  }
+  puts "piled repeaters: [llength $piled] buffers within $distance um of the buffer that drives them alone removed"
+  if {[llength $piled]} { remove_buffers {*}$piled }
+}
+
 # Read one mode's constraints alone. OpenSTA adds what read_sdc reads to what it holds, so a
 # second mode read over the first keeps the first one's exceptions (the functional reset bound
 # gave shift mode -11.7 ns on placement estimates against +6.9 ns alone). Clear the timer first;

@@ -43,6 +43,7 @@ set legal_reach {1500 300}
 step "legalize"
 set_cell_padding
 detailed_placement -max_displacement $legal_reach
+remove_piled_repeaters $piled_repeater_distance
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $legal_reach
