@@ -47,6 +47,42 @@ foreach blockage $blockages {
 }
 puts "keep-out fill: [llength $keepout_fill] cells under the soft blockages"
 
+# Take a share of the rows beyond each side channel's inner mouth with fixed fill while global
+# placement runs. The channel's nets, port buffers and repeaters enter the centre there, and the
+# detailed router left most of its markers at those four exits (trial chain, run 21).
+lassign $exit_screen exit_depth exit_share
+set screen_fill 0
+set row_index 0
+set pitch [expr {int(round($fill_width / $exit_share))}]
+foreach channel [macro_channels] {
+  lassign $channel name direction box
+  if {$direction ne "horizontal"} continue
+  lassign $box cx0 cy0 cx1 cy1
+  if {$cx0 + $cx1 > [um [[$block getCoreArea] xMin]] + [um [[$block getCoreArea] xMax]]} {
+    set box [list [expr {$cx0 - $mouth_depth - $exit_depth}] $cy0 [expr {$cx0 - $mouth_depth}] $cy1]
+  } else {
+    set box [list [expr {$cx1 + $mouth_depth}] $cy0 [expr {$cx1 + $mouth_depth + $exit_depth}] $cy1]
+  }
+  lassign [lmap value $box { dbu $value }] bx0 by0 bx1 by1
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $by0 || [$row_box yMax] > $by1 || [$row_box xMax] <= $bx0 || [$row_box xMin] >= $bx1} continue
+    set site_width [[$row getSite] getWidth]
+    set start [expr {max($bx0, [$row_box xMin]) + ($row_index % 4) * $pitch / 4}]
+    incr row_index
+    for {set x $start} {$x + $fill_width <= min($bx1, [$row_box xMax])} {incr x $pitch} {
+      set sx [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
+      set fill [odb::dbInst_create $block $fill_master screen_fill_$screen_fill]
+      $fill setOrient [$row getOrient]
+      $fill setLocation $sx [$row_box yMin]
+      $fill setPlacementStatus FIRM
+      lappend keepout_fill $fill
+      incr screen_fill
+    }
+  }
+}
+puts "screen fill: $screen_fill cells beyond the side channels' inner mouths"
+
 foreach {name box} [region_boxes] {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
