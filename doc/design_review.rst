@@ -405,7 +405,9 @@ before any run (the X rows).
        filled each channel and patch to 58 to 62% with a whole multiply and overflowed the
        channels themselves. Run 20: each wide channel is a partition region at 57 to 63% at
        global placement (the plan, "Placement"), and the floorplan check's region items judge
-       it; both regions fail its evenness rule (15 and 19 points against 5). Open.
+       it; both regions fail its evenness rule (15 and 19 points against 5). Run 21: with each
+       region cut to its rows the north channel's bins differ by 0.4 points and the south
+       channel's by 7.3, and the north region holds 67.2% after repair against 66%. Open.
    * - X2
      - Pin registers within one channel width of their pins is impossible for read data.
      - serious
@@ -419,7 +421,9 @@ before any run (the X rows).
        edge, so that the north-west channel is 192.7 um and takes every north pin (101), and
        the mouth census counts its own nets.
      - Census of run 18: 229 nets across the north-west mouth, 61 of them macro pin nets.
-       Run 20, trial S2: 362 nets across the 192.7 um mouth against 355. Open.
+       Run 20, trial S2: 362 nets across the 192.7 um mouth against 355. Run 21, with the
+       region cut to its rows: 254 (census) and 260 (floorplan check). Closed for the
+       census; the detailed routes of run 21 still leave markers beyond this mouth.
    * - X4
      - Turning a middle table overloads its gap and the busiest mouth.
      - moderate

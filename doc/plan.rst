@@ -942,8 +942,12 @@ will cross the passage's mouth. TritonPart holds the share only loosely (one see
 0.2%, another 90.8%), so each of six seeds is kept only within one point of the share, and the
 least cut among those is taken; its integer-programming start is left out, because it stopped
 on an assertion with the south channel's hypergraph. The regions are boxes drawn over the edges
-of the macro ring, so they follow the macros without coordinates of their own, and they guide
-global placement alone: they are removed before repair and legalization. Global placement counts
+of the macro ring, so they follow the macros without coordinates of their own, and each is cut
+to the rows inside it. Global placement spreads a region's cells over its whole box and finds no
+rowless area in a region, so with the channel's mouths inside the box a sixth of the north
+channel's cells were placed where no row stands, and legalization packed them into the rows on
+both sides of the mouth (bins to 97%, run 21). The regions guide global placement alone: they
+are removed before repair and legalization. Global placement counts
 every placement blockage as fixed area inside every region, which leaves a region no room, so
 the blockages are lifted while it runs. The rows under the hard blockages are cut anyway, and
 the rows of the captures' edge gaps are held by fixed fill cells for that time. Global
@@ -972,6 +976,18 @@ cell area, and no unit region is set. At ten threads and at four the cut is the 
      - 3,757 cells, 35,620 um², 9.1%
      - 206, at seed 4
      - 36,564 against 63,720 um², 57.4%
+
+While global placement runs, fixed fill also takes 40% of the rows in the 40 um beyond each
+side channel's inner mouth (``exit_screen``). Each side channel carries 92 to 149 nets, most of
+them macro pins and 24 or 25 ports, into the corner of the centre, and the detailed router left
+most of its markers there (run 21, trial chain). The fill is removed with the regions, so that
+the port buffers, repeaters and pin registers that repair and legalization bring find room.
+
+Repair after global placement places the repeaters of a long net along its route. Over a
+channel without rows they are legalized into the first rows at the channel's end, where run
+21's trial clip had 273 of its 1,425 repair buffers in chains of two to four, each the only load
+of a buffer within 40 um. After the first legalization the stage takes out every such repair
+buffer (``piled_repeater_distance``) before it repairs slews again.
 
 The densities count tap cells as cells. Run 19's unit regions (trial B2, each predistorter
 between the read-data mouths of its two tables and the precanceller between the modulator's
@@ -1088,6 +1104,57 @@ into the multiplies (``u_lms.slot_token_q[10]`` into the product registers of a
 ``u_cmac_b``: -2.27 ns in S1, -3.23 ns in S2; and in S1 the west table's ``forward_q`` into
 ``u_predistort_h``'s products), whose wires keep slews of 1.1 to 1.6 ns after one round of
 repair.
+
+Run 21 kept S2's regions and changed how the cells reach their rows, judged the same way at
+four threads from the same scan netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - nets across the north-west and south-east mouths
+     - first global route, overflowing cells
+     - after the repair on global routes: overflow, worst setup at ss, clock skew
+   * - clip
+     - region boxes cut to their rows
+     - 254, 237
+     - 401
+     - 887, -2.69 ns, 0.69 ns
+   * - margin
+     - clip, and repair after placement with 30% margins on slew and capacitance
+     - not counted
+     - 789
+     - 1,144, -2.31 ns
+   * - chain
+     - clip, and piled repeaters taken out
+     - 254, 237
+     - 333
+     - 523, -2.05 ns, 0.68 ns
+   * - exit (the present flow)
+     - chain, and fill on 40% of the rows beyond each side channel's inner mouth
+     - 260, 233 (floorplan check)
+     - 296
+     - 479, -1.91 ns, 0.71 ns
+   * - exit2
+     - exit, and the same fill beyond the vertical channels' inner mouths
+     - not counted
+     - 394
+     - 542, -2.45 ns, 0.71 ns
+
+Cutting the boxes to their rows took the north-west mouth from 362 to 254 crossing nets and
+most overflow from it, which then lay at the four corners of the centre where the side channels
+enter. The margins of trial margin took the slew misses on the first global route from 2,834 to
+333, but their 691 further buffers doubled the overflow, so the repair after placement keeps the
+bare limits. Fill at the corners (150 by 150 um at 25%, trial rtl) moved the overflow into the
+middle of the centre (666 cells on the first route), so the fill stands only at the side
+channels' exits. Two trials also changed the RTL: a copy of unit B's select for each
+polarization, and the precanceller's zero entered ahead of its port register (trial rtl2 on
+chain: 499 and 640 cells, -2.22 ns, with the worst paths then in ``u_predistort_h``). Neither
+is in the design. None of the trials reached the gate. The detailed routes of chain and exit
+are the first to end their budget of 13 passes below run 18's 1,941 markers: 466 and 397.
+Exit's markers lie nearly all in the 100 um beyond the north-west mouth (371), whose bins its
+fill had raised to 99%, and the next step is room there.
 
 No 100 um bin may stand more than 5 points above the mean of its region, and cells must
 fill less than 55% of the rows within 10 um of the registers of each ``xpic_index``

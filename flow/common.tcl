@@ -504,20 +504,25 @@ proc set_cell_padding {{global 1}} {
   pad_index_logic
 }
 
+# Buffer that drives a buffer's input with no other load, or an empty string
+proc sole_buffer_driver {inst} {
+  set loads 0
+  set driver ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$loads == 1 && $driver ne "" && [is_buffer $driver]} { return $driver }
+  return ""
+}
+
 # Take out buffers that setup repair strung in series. Rebuffering in front of one load can
 # buffer the same net again in each pass, and run 09's worst path held fourteen buf_1 so.
 proc remove_buffer_chains {} {
   set chained {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match rebuffer* [$inst getName]] || ![is_buffer $inst]} continue
-    set net [[$inst findITerm A] getNet]
-    set loads 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { incr loads }
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$loads == 1 && $driver ne "" && [is_buffer $driver]} { lappend chained [$inst getName] }
+    if {[sole_buffer_driver $inst] ne ""} { lappend chained [$inst getName] }
   }
   puts "buffer chains: [llength $chained] buffers fed alone by another buffer removed"
   if {[llength $chained]} { remove_buffers {*}$chained }
@@ -531,14 +536,8 @@ proc remove_piled_repeaters {distance} {
   set piled {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(wire|rebuffer|split|load_slew|max_length|max_cap|fanout)} [$inst getName]] || ![is_buffer $inst]} continue
-    set net [[$inst findITerm A] getNet]
-    set loads 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { incr loads }
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$loads != 1 || $driver eq "" || ![is_buffer $driver]} continue
+    set driver [sole_buffer_driver $inst]
+    if {$driver eq ""} continue
     set here [$inst getBBox]
     set there [$driver getBBox]
     if {abs([$here xMin] - [$there xMin]) + abs([$here yMin] - [$there yMin]) < $reach} { lappend piled [$inst getName] }

@@ -152,7 +152,7 @@ set partition_max_fanout 60
 set place_padding 0
 set cell_padding 0
 # Distance in um within which a repair buffer that alone loads another buffer is taken out after
-# legalization (273 of trial S2's 1,425 repair buffers, most at the centre's corners)
+# legalization (273 of the 1,425 repair buffers of trial clip in run 21, most at the centre's corners)
 set piled_repeater_distance 40.0
 set repair_dont_use {*__probe_p_* *__probec_p_* *__lpflow_* *__sdlclkp_* *__dlclkp_* *__dlygate* *__dlymetal* *__clkdlybuf*}
 set signal_layers {met1 met2 met3 met4}
