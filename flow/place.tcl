@@ -47,18 +47,24 @@ foreach blockage $blockages {
 }
 puts "keep-out fill: [llength $keepout_fill] cells under the soft blockages"
 
-# Take a share of the rows beyond each side channel's inner mouth with fixed fill while global
+# Take a share of the rows beyond each channel's inner mouth with fixed fill while global
 # placement runs. The channel's nets, port buffers and repeaters enter the centre there, and the
-# detailed router left most of its markers at those four exits (trial chain, run 21).
+# detailed router left most of its markers at three of those exits (trial chain, run 21).
 lassign $exit_screen exit_depth exit_share
 set screen_fill 0
 set row_index 0
 set pitch [expr {int(round($fill_width / $exit_share))}]
+set core [$block getCoreArea]
 foreach channel [macro_channels] {
   lassign $channel name direction box
-  if {$direction ne "horizontal"} continue
   lassign $box cx0 cy0 cx1 cy1
-  if {$cx0 + $cx1 > [um [[$block getCoreArea] xMin]] + [um [[$block getCoreArea] xMax]]} {
+  if {$direction eq "vertical"} {
+    if {$cy0 + $cy1 > [um [$core yMin]] + [um [$core yMax]]} {
+      set box [list $cx0 [expr {$cy0 - $exit_depth}] $cx1 $cy0]
+    } else {
+      set box [list $cx0 $cy1 $cx1 [expr {$cy1 + $exit_depth}]]
+    }
+  } elseif {$cx0 + $cx1 > [um [$core xMin]] + [um [$core xMax]]} {
     set box [list [expr {$cx0 - $mouth_depth - $exit_depth}] $cy0 [expr {$cx0 - $mouth_depth}] $cy1]
   } else {
     set box [list [expr {$cx1 + $mouth_depth}] $cy0 [expr {$cx1 + $mouth_depth + $exit_depth}] $cy1]
@@ -81,7 +87,7 @@ foreach channel [macro_channels] {
     }
   }
 }
-puts "screen fill: $screen_fill cells beyond the side channels' inner mouths"
+puts "screen fill: $screen_fill cells beyond the channels' inner mouths"
 
 foreach {name box} [region_boxes] {
   set region [odb::dbRegion_create $block $name]
