@@ -406,8 +406,8 @@ before any run (the X rows).
        channels themselves. Run 20: each wide channel is a partition region at 57 to 63% at
        global placement (the plan, "Placement"), and the floorplan check's region items judge
        it; both regions fail its evenness rule (15 and 19 points against 5). Run 21: with each
-       region cut to its rows the north channel's bins differ by 0.4 points and the south
-       channel's by 7.3, and the north region holds 67.2% after repair against 66%. Open.
+       region cut to its rows the south channel's bins differ by 5.5 points and the north
+       region holds 66.2% after repair against 66% (trial exit2). Open.
    * - X2
      - Pin registers within one channel width of their pins is impossible for read data.
      - serious
@@ -423,7 +423,7 @@ before any run (the X rows).
      - Census of run 18: 229 nets across the north-west mouth, 61 of them macro pin nets.
        Run 20, trial S2: 362 nets across the 192.7 um mouth against 355. Run 21, with the
        region cut to its rows: 254 (census) and 260 (floorplan check). Closed for the
-       census; the detailed routes of run 21 still leave markers beyond this mouth.
+       census. Trial exit's detailed route left 371 markers beyond this mouth, exit2's none.
    * - X4
      - Turning a middle table overloads its gap and the busiest mouth.
      - moderate

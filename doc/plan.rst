@@ -978,9 +978,10 @@ cell area, and no unit region is set. At ten threads and at four the cut is the 
      - 36,564 against 63,720 um², 57.4%
 
 While global placement runs, fixed fill also takes 40% of the rows in the 40 um beyond each
-side channel's inner mouth (``exit_screen``). Each side channel carries 92 to 149 nets, most of
-them macro pins and 24 or 25 ports, into the corner of the centre, and the detailed router left
-most of its markers there (run 21, trial chain). The fill is removed with the regions, so that
+channel's inner mouth (``exit_screen``). Each side channel carries 92 to 149 nets, most of them
+macro pins and 24 or 25 ports, into a corner of the centre, and each wide channel about 250, and
+the detailed router left most of its markers beyond those mouths (run 21, trials chain and
+exit). The fill is removed with the regions, so that
 the port buffers, repeaters and pin registers that repair and legalization bring find room.
 
 Repair after global placement places the repeaters of a long net along its route. Over a
@@ -1131,14 +1132,14 @@ four threads from the same scan netlist:
      - 254, 237
      - 333
      - 523, -2.05 ns, 0.68 ns
-   * - exit (the present flow)
+   * - exit
      - chain, and fill on 40% of the rows beyond each side channel's inner mouth
      - 260, 233 (floorplan check)
      - 296
      - 479, -1.91 ns, 0.71 ns
-   * - exit2
+   * - exit2 (the present flow)
      - exit, and the same fill beyond the vertical channels' inner mouths
-     - not counted
+     - 253, 232 (floorplan check)
      - 394
      - 542, -2.45 ns, 0.71 ns
 
@@ -1154,7 +1155,9 @@ chain: 499 and 640 cells, -2.22 ns, with the worst paths then in ``u_predistort_
 is in the design. None of the trials reached the gate. The detailed routes of chain and exit
 are the first to end their budget of 13 passes below run 18's 1,941 markers: 466 and 397.
 Exit's markers lie nearly all in the 100 um beyond the north-west mouth (371), whose bins its
-fill had raised to 99%, and the next step is room there.
+fill had raised to 99%. With the fill beyond the vertical channels' mouths too (exit2) the route
+ended its budget at 38 markers, 35 of them in one 100 um bin of the centre, although its global
+route overflowed more.
 
 No 100 um bin may stand more than 5 points above the mean of its region, and cells must
 fill less than 55% of the rows within 10 um of the registers of each ``xpic_index``

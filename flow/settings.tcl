@@ -138,7 +138,7 @@ set partition_regions {
   north_channel {$cw $north $tw $core_y1} north-west 0.100
   south_channel {$ste $core_y0 $sce $south} south-east 0.100
 }
-# Depth in um of the strip beyond each side channel's inner mouth, and the share of its rows that
+# Depth in um of the strip beyond each channel's inner mouth, and the share of its rows that
 # fixed fill takes in global placement
 set exit_screen {40.0 0.4}
 set partition_balance 1.0

@@ -217,14 +217,14 @@ not reach.
      - -
      - r20_wide_channels
    * - 21
-     - region boxes cut to their rows, piled repeaters, fill at the side channels' exits
-       (trials clip to exit2 at global routing); detailed routes of chain and exit to their
-       budget
-     - -1.91 (exit, global routes)
-     - -265 (exit)
-     - +0.015 (exit, ss)
-     - 296 before repair, 479 after (exit); chain 333 and 523
-     - 397 router markers after 13 passes (exit); chain 466
+     - region boxes cut to their rows, piled repeaters, fill beyond the channels' mouths
+       (trials clip to exit2 at global routing); detailed routes of chain, exit and exit2 to
+       their budget
+     - -2.45 (exit2, global routes); exit -1.91
+     - -276 (exit2)
+     - +0.015 (exit2, ss)
+     - 394 before repair, 542 after (exit2); exit 296 and 479
+     - 38 router markers after 13 passes (exit2); exit 397, chain 466
      - -
      - r21_side_exits
 

@@ -172,14 +172,33 @@ just beyond the north-west mouth, in the centre below the north channel (25 um b
 99% at x 800 to 900 um, y 900 to 975 um, against 42 to 70% in chain), and 371 markers now lie
 there. Trial exit2 (commit f841845) also puts the fill beyond the vertical channels' inner
 mouths: its bins there fell to 26 to 61%, with 80 to 101% just south of the fill, and its global
-route gave 394 and 542 overflowing cells and -2.45 ns; it was not routed in this run.
+route gave 394 and 542 overflowing cells and -2.45 ns.
+
+Detailed route of trial exit2
+-----------------------------
+
+The flow's route stage at ten threads on exit2's repaired global route (542 overflowing cells),
+from 01:48 to 02:39 (51 minutes):
+
+.. code-block:: text
+
+   pass   0      1      2      3      4      5      6      7      8      9     10    11    12
+        39,129 22,347 20,356  6,341  2,463  1,096    679    542    424    404   217   104    38
+
+38 markers after the budget (17 met1 and 5 met2 spacing, 13 met1 and 2 met2 shorts, 1 mcon
+cut spacing), 35 of them in the 100 um bin at (900, 700) um in the centre and 3 at (900, 900);
+``r21_markers_exit2.png``. The north-west mouth, the side channels' exits and the south
+table's corner are clear. Although its global route overflowed more than exit's, its detailed
+route is the first of the project to come near convergence, so exit2 is the present flow. The
+router then counted 768 nets over their antenna ratio. The floorplan check on exit2's
+placement fails 6 items, all listed in ``signoff/pending``.
 
 Not run
 -------
 
-No repair after routing, antenna repair, fill or sign-off ran on either route, because the
-route stage repairs only a route at zero markers. After the route the router counted 795 nets
-over their antenna ratio (exit; chain 754). The clock skew on global routes of the trials
+No repair after routing, antenna repair, fill or sign-off ran on any of the three routes,
+because the route stage repairs only a route at zero markers. After the route the router
+counted 795 nets over their antenna ratio (exit; chain 754, exit2 768). The clock skew on global routes of the trials
 with cut regions (0.67 to 0.96 ns with the derates) is above run 20's 0.42 ns and the target of
-0.6 ns, and was not looked into. The floorplan check on exit's placement (one thread): 9 items
-fail, see ``signoff/pending``.
+0.6 ns, and was not looked into. The floorplan check on exit's placement fails 9 items, on
+exit2's 6.

@@ -97,11 +97,11 @@ and 999 (run 18) to 476, and setup after the repair on global routes from -4.10 
 markers after ten passes, most at the north-west mouth, and was stopped (run 18: 1,941).
 Run 21 (`runs/r21_side_exits.rst`) cut each partition region to its rows, which took the
 north-west mouth from 362 to 254 crossing nets, took out the repeaters that legalization piled
-at the ends of rowless channels, and keeps part of the rows beyond each side channel's exit
-free during global placement. The global route then overflowed in 296 cells (479 after the
-repair, setup -1.91 ns, clock skew 0.71 ns against 0.6), and the detailed route ended its 13
-passes at 397 markers, 371 of them just beyond the north-west mouth. That route is not yet
-through repair or sign-off, and the gate of 116 cells is still missed.
+at the ends of rowless channels, and keeps part of the rows beyond each channel's inner mouth
+free during global placement. The global route then overflowed in 394 cells (542 after the
+repair, setup -2.45 ns, clock skew 0.71 ns against 0.6), and the detailed route ended its 13
+passes at 38 markers (run 18: 1,941). That route is not yet through repair or sign-off, which
+wait for zero markers, and the gate of 116 cells is still missed.
 The ECO stage now repairs the timing of the paths through its new cells in a session of its
 own (on run 18's databases: -3.15 to -0.24 ns through the new cells, 140 cells added and 20
 moved in all, `runs/r18b_eco_repair.rst`).
