@@ -1719,7 +1719,21 @@ Detailed routing
 ~~~~~~~~~~~~~~~~
 
 The router runs in one call, to zero markers or to its budget of 13 passes
-(``route_passes``), whichever comes first, and the stage then writes its database. A route
+(``route_passes``), whichever comes first, and the stage (``routed_first``) then writes its
+database. A stage of its own (``routed_finish``, ``flow/route_finish.tcl``) goes on from those
+wires while markers remain, for up to 20 passes (``finish_passes``). Antenna repair follows in
+up to three rounds, each in a session of its own (``flow/route_antenna.tcl``), whose last
+database is the ``routed`` stage. In a session that reads a routed database again, the router's
+first call goes on from its wires, but it stops with DRT-1231 (a pin without access point) on a
+net that no edit touched until that net's wires are taken off, and a second call in the same
+session began as a route from the start (run 22), so the stages that route a database with
+wires list such pins, end with status 3, and are run again by make
+(``detailed_route_again``). On trial exit2's route (run 22) rerouting the nets of the markers
+and their neighbours, and moving or mirroring the cells under them, made more markers than it
+took away; going on with the wires as they were took the 38 markers to 3.
+The repair after routing is split the same way: ``flow/postroute.tcl`` repairs and routes the
+changed nets (``postrouted``), antenna rounds follow in sessions of their own
+(``repaired_antenna``), and ``flow/fill.tcl`` fills the rows and renames nets (``repaired``). A route
 counts as converged only at zero markers, in the routed, post-route and ECO stages alike.
 The 13 passes of run 17 took 3 hours at seven threads, the last three 17 to 32 minutes each
 because few of the router's windows are left to run side by side. Run 14 spent about 2 hours
@@ -1728,10 +1742,12 @@ the ECO revision fit in six hours. The budget is a
 pass count rather than a time, so that a route repeats at a pinned thread count and a route
 that ends with markers still leaves a database for the later stages and the ECO. A time
 limit of 360 minutes (``FLOW_ROUTE_LIMIT``) only stops a route that hangs, and fails the
-stage. The markers of every pass are written to ``reports/route_drc.rpt-*``, which
+stage. The markers of every pass are written to ``reports/route_first_drc.rpt-*`` and
+``reports/route_finish_drc.rpt-*``, which
 ``scripts/marker_map.tcl`` counts by type, layer and place and ``scripts/marker_picture.py``
-draws. Antenna repair, repair after routing and the ECO's clash rounds run only on a
-converged route.
+draws. Antenna repair and repair after routing run on a route with at most 100 markers
+(``repair_marker_limit``), whose reroutes are bounded by ``finish_passes``; the ECO's clash
+rounds run only on a converged route.
 
 Run 16's attempts ran under the time budget of 150 minutes that came before the pass count.
 

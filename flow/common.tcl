@@ -73,6 +73,45 @@ proc read_parasitics {stage} {
   }
 }
 
+# Count the markers in a DRC report of the detailed router
+proc drt_markers {report} {
+  return [llength [regexp -all -inline -line {^violation type} [exec cat $report]]]
+}
+
+# Run the detailed router on a database that holds wires. There the router can stop with DRT-1231,
+# a pin without access point, on a net that no edit touched (run 22: the reset pin of
+# u_lms.g_pol[0].u_index.square_q_q[19] on trial exit2's route, in every session that read that
+# route again). A second call in the same session then routes the whole design from the start, so
+# the stage writes the pins to its list and ends with status 3, and make runs it again; each run
+# first takes the wires off the nets of the listed pins.
+proc detailed_route_again {args} {
+  set block [ord::get_db_block]
+  set list $::report_dir/$::env(FLOW_STAGE)_no_access.txt
+  if {[file exists $list]} {
+    set pins [split [string trim [exec cat $list]] \n]
+    global_route -start_incremental
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} { error "detailed_route_again: no pin $pin in the database" }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts "detailed_route_again: wires of [$net getName] taken off for $pin"
+    }
+    global_route -end_incremental
+  }
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} return
+  set pins [lsort -unique [lmap {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] { set pin }]]
+  if {[llength $pins] == 0} { error "detailed_route: $message" }
+  set file [open $list a]
+  foreach pin $pins { puts $file $pin }
+  close $file
+  puts "detailed_route_again: [llength $pins] pins without access point added to $list, the stage runs again"
+  exit 3
+}
+
 # Find the SRAM instances by master, as a dict of wrapper and instance
 proc sram_instances {} {
   set found {}

@@ -6,7 +6,7 @@ FLOW_BUILD ?= build/xpic_tx
 FLOW_RTL ?= rtl
 FLOW_TAPS ?=
 # Thread count of every OpenROAD stage, fixed so that runs repeat
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 10
 OPENROAD ?= openroad
 YOSYS ?= yosys
 
@@ -23,6 +23,11 @@ flow_repaired_spef := $(flow_corners:%=$(FLOW_BUILD)/repaired_%.spef)
 # Run one OpenROAD stage: log name, script and any further variables
 flow_openroad = mkdir -p $(FLOW_BUILD)/logs && $(flow_env) $(3) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/$(1).log $(2)
 
+# Run a stage that routes on a database with wires: again while it ends with status 3, which it
+# gives after listing pins without access point (detailed_route_again in flow/common.tcl)
+flow_openroad_again = rm -f $(FLOW_BUILD)/reports/$(1)_no_access.txt; for try in 1 2 3 4; do status=0; \
+  $(call flow_openroad,$(1),$(2),FLOW_STAGE=$(1) $(3)) || status=$$?; [ $$status -eq 3 ] || break; done; exit $$status
+
 # Inputs of each stage, whose content decides whether it runs again
 flow_inputs_synth := flow/synth.tcl flow/settings.tcl $(wildcard $(FLOW_RTL)/*.sv) $(flow_kit)
 flow_inputs_floorplan := flow/floorplan.tcl $(flow_common) $(FLOW_BUILD)/synth.v $(flow_kit)
@@ -37,9 +42,13 @@ flow_inputs_placed := flow/detail.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/c
 flow_inputs_report := flow/report.tcl $(flow_common) $(flow_sdc) $(FLOW_BUILD)/placed.odb
 flow_inputs_cts := flow/cts.tcl flow/clock_balance.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/placed.odb
 flow_inputs_grouted := flow/groute.tcl flow/clock_balance.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/cts.odb
-flow_inputs_routed := flow/route.tcl $(flow_common) $(FLOW_BUILD)/grouted.odb
+flow_inputs_routed_first := flow/route.tcl $(flow_common) $(FLOW_BUILD)/grouted.odb
+flow_inputs_routed_finish := flow/route_finish.tcl $(flow_common) $(FLOW_BUILD)/routed_first.odb
+flow_inputs_routed := flow/route_antenna.tcl flow/wires.tcl $(flow_common) $(FLOW_BUILD)/routed_finish.odb
 flow_inputs_routed_spef := flow/extract.tcl $(flow_common) $(flow_kit) $(FLOW_BUILD)/routed.odb
-flow_inputs_repaired := flow/postroute.tcl flow/wires.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/routed.odb $(flow_routed_spef)
+flow_inputs_postrouted := flow/postroute.tcl flow/wires.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/routed.odb $(flow_routed_spef)
+flow_inputs_repaired_antenna := flow/route_antenna.tcl flow/wires.tcl $(flow_common) $(FLOW_BUILD)/postrouted.odb
+flow_inputs_repaired := flow/fill.tcl $(flow_common) $(FLOW_BUILD)/repaired_antenna.odb
 flow_inputs_repaired_spef := flow/extract.tcl $(flow_common) $(flow_kit) $(FLOW_BUILD)/repaired.odb
 flow_inputs_repaired_timing := flow/timing.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/repaired.odb $(flow_repaired_spef)
 flow_inputs_final := flow/finish.tcl flow/stream.py $(flow_common) $(FLOW_BUILD)/kit/xpic_tx.lyt $(FLOW_BUILD)/repaired.odb
@@ -137,17 +146,46 @@ $(FLOW_BUILD)/grouted.odb: $(FLOW_BUILD)/grouted.inputs
 # stops a route that hangs, and fails the stage. Run 17's route took 189 minutes at seven threads,
 # and run 18's was still in its twelfth pass after 200 minutes at ten.
 FLOW_ROUTE_LIMIT ?= 360
-$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.inputs
-	@status=0; timeout --signal=TERM $(FLOW_ROUTE_LIMIT)m bash -c '$(call flow_openroad,routed,flow/route.tcl)' || status=$$?; \
+$(FLOW_BUILD)/routed_first.odb: $(FLOW_BUILD)/routed_first.inputs
+	@status=0; timeout --signal=TERM $(FLOW_ROUTE_LIMIT)m bash -c '$(call flow_openroad,routed_first,flow/route.tcl)' || status=$$?; \
 	if [ $$status -eq 124 ]; then echo "FAIL detailed route stopped by its time limit of $(FLOW_ROUTE_LIMIT) minutes"; fi; exit $$status
+
+# The markers that the pass budget left, in a stage of their own, so that a change to it does
+# not route the design again
+$(FLOW_BUILD)/routed_finish.odb: $(FLOW_BUILD)/routed_finish.inputs
+	@status=0; timeout --signal=TERM $(FLOW_ROUTE_LIMIT)m bash -c '$(call flow_openroad_again,routed_finish,flow/route_finish.tcl)' || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "FAIL route finish stopped by its time limit of $(FLOW_ROUTE_LIMIT) minutes"; fi; exit $$status
+
+# Antenna repair in up to three rounds, each in a session of its own: stage prefix, first stage
+# and its router report, each given without the build folder; the last round's database becomes
+# the target and its reports the prefix's
+flow_antenna_rounds = rm -f $(FLOW_BUILD)/reports/$(1)_*.status; last=0; \
+  for r in 1 2 3; do \
+    ( $(call flow_openroad_again,$(1)_$${r},flow/route_antenna.tcl,ROUND=$${r} ANTENNA_PREFIX=$(1) ANTENNA_FROM=$(2) ANTENNA_FROM_DRC=$(3)) ) || exit $$?; \
+    last=$$r; grep -q done $(FLOW_BUILD)/reports/$(1)_$$r.status && break; \
+  done; \
+  cp $(FLOW_BUILD)/reports/$(1)_$${last}_drc.rpt $(FLOW_BUILD)/reports/$(1)_drc.rpt && \
+  cp $(FLOW_BUILD)/reports/$(1)_$${last}_antennas.rpt $(FLOW_BUILD)/reports/$(1)_antennas.rpt && \
+  cp $(FLOW_BUILD)/$(1)_$$last.odb $@.tmp && mv $@.tmp $@
+
+# The routed stage's router report is reports/route_drc.rpt, which the later stages read
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.inputs
+	@$(call flow_antenna_rounds,routed_antenna,routed_finish,route_finish_drc.rpt) && \
+	cp $(FLOW_BUILD)/reports/routed_antenna_drc.rpt $(FLOW_BUILD)/reports/route_drc.rpt
 
 # Extraction runs in a session of its own, which writes SPEF and never a database, because
 # it drops the router's patches from the wires it reads. The stages after it read the SPEF.
 $(flow_routed_spef) &: $(FLOW_BUILD)/routed_spef.inputs
 	$(call flow_openroad,routed_spef,flow/extract.tcl,STAGE=routed)
 
+$(FLOW_BUILD)/postrouted.odb: $(FLOW_BUILD)/postrouted.inputs
+	@$(call flow_openroad_again,postrouted,flow/postroute.tcl)
+
+$(FLOW_BUILD)/repaired_antenna.odb: $(FLOW_BUILD)/repaired_antenna.inputs
+	@$(call flow_antenna_rounds,repaired_antenna,postrouted,postroute_drc.rpt)
+
 $(FLOW_BUILD)/repaired.odb: $(FLOW_BUILD)/repaired.inputs
-	$(call flow_openroad,repaired,flow/postroute.tcl)
+	$(call flow_openroad,repaired,flow/fill.tcl)
 
 $(flow_repaired_spef) &: $(FLOW_BUILD)/repaired_spef.inputs
 	$(call flow_openroad,repaired_spef,flow/extract.tcl,STAGE=repaired)

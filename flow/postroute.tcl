@@ -14,11 +14,6 @@ set block [ord::get_db_block]
 set reload_routed {read_parasitics routed}
 read_mode shift $reload_routed
 
-# Count the markers in a DRC report of the detailed router
-proc drt_markers {report} {
-  return [llength [regexp -all -inline -line {^violation type} [exec cat $report]]]
-}
-
 # Each net's pins, to find what the repair touches
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
@@ -30,11 +25,11 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repair only a route that converged to zero markers. A route that did not keeps its wires,
+# Repair only a route with at most repair_marker_limit markers. One with more keeps its wires,
 # because another round of passes over its markers would not end in this stage either.
 set routed_markers [drt_markers $report_dir/route_drc.rpt]
 puts "postroute: the routed stage left $routed_markers markers"
-if {$routed_markers == 0} {
+if {$routed_markers <= $repair_marker_limit} {
   # Repair shift hold, then slew, capacitance and fanout, setup and hold in functional mode,
   # with the global router following each edit
   step "repair"
@@ -83,42 +78,13 @@ if {$routed_markers == 0} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
   set route_args [list -output_drc $report_dir/postroute_drc.rpt -verbose 1]
   split_wires
-  detailed_route {*}$route_args
-  set diode_master sky130_fd_sc_hd__diode_2
-  for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file $report_dir/postroute_antennas_$round.rpt]
-    step "antenna round $round: $violations nets"
-    if {$violations == 0} break
-    repair_antennas $diode_master -iterations 1
-    global_connect
-    split_wires
-    detailed_route {*}$route_args
-  }
+  detailed_route_again {*}$route_args -droute_end_iter [expr {$finish_passes - 1}]
+  set markers [drt::detailed_route_num_drvs]
+  step "detailed_route: $markers markers"
+} else {
+  file copy -force $report_dir/route_drc.rpt $report_dir/postroute_drc.rpt
 }
 
-# Fill the rows, decaps first
-step "fill"
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
-  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
-
-# Rename each net that shares its name with an instance, because a Verilog netlist has one
-# name space for both (the clock tree names a buffer and its output alike). A SPEF reader
-# also takes such a net's node NET:N for pin N of the instance and drops it, so the renaming
-# comes before the repaired database is extracted (run 18: 700 nets, and the repaired timing
-# read -4.415 ns of setup where the same layout with the nets renamed reads -4.667 ns).
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  set new_name ${name}_net
-  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
-    append new_name _
-  }
-  $net rename $new_name
-  incr renamed
-}
-puts "postroute: $renamed nets renamed apart from their instances"
-
-write_stage repaired
+# Antenna repair follows in sessions of their own (flow/route_antenna.tcl), then fill
+# (flow/fill.tcl)
+write_stage postrouted

@@ -8,7 +8,7 @@ set report_dir $build_dir/reports
 set kit_dir $build_dir/kit
 # Cross taps from the RTL unless a run overrides them
 set taps [expr {[info exists ::env(TAPS)] ? $::env(TAPS) : ""}]
-set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 10}]
 set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? [file normalize $::env(RTL_DIR)] : "$root/rtl"}]
 set sdc_func $root/constraints/xpic_tx_func.sdc
 set sdc_shift $root/constraints/xpic_tx_shift.sdc
@@ -205,6 +205,12 @@ set legal_reach {1500 300}
 # threads 13 passes took about three hours (run 17), which keeps make signoff of both revisions
 # within six hours; a pass count, unlike a time limit, repeats at a pinned thread count.
 set route_passes 13
+# Rounds and passes a round of the router on the first route's wires while markers remain
+set finish_rounds 1
+set finish_passes 20
+# A route with at most this many markers is repaired (antennas, then timing after routing) with its
+# markers carried along; one with more keeps its wires (run 18: 1,941)
+set repair_marker_limit 100
 
 # ECO
 # Cells that the ECO and its repair may add and move against the base database
