@@ -100,8 +100,11 @@ north-west mouth from 362 to 254 crossing nets, took out the repeaters that lega
 at the ends of rowless channels, and keeps part of the rows beyond each channel's inner mouth
 free during global placement. The global route then overflowed in 394 cells (542 after the
 repair, setup -2.45 ns, clock skew 0.71 ns against 0.6), and the detailed route ended its 13
-passes at 38 markers (run 18: 1,941). That route is not yet through repair or sign-off, which
-wait for zero markers, and the gate of 116 cells is still missed.
+passes at 38 markers (run 18: 1,941), and the gate of 116 cells is still missed. Run 22
+(`runs/r22_route_finish.rst`) split the route into stages that each route in a session of
+their own: up to 20 more passes on the first route's wires took those 38 markers to 3 (one met1
+short in a cell of the table read multiplexer), and antenna repair follows in rounds of their
+own, as does the repair after routing. That route is not yet through repair or sign-off.
 The ECO stage now repairs the timing of the paths through its new cells in a session of its
 own (on run 18's databases: -3.15 to -0.24 ns through the new cells, 140 cells added and 20
 moved in all, `runs/r18b_eco_repair.rst`).
