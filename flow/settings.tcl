@@ -211,6 +211,8 @@ set finish_passes 20
 # A route with at most this many markers is repaired (antennas, then timing after routing) with its
 # markers carried along; one with more keeps its wires (run 18: 1,941)
 set repair_marker_limit 100
+# Farthest that the first antenna round puts a diode from its gate, in um (Manhattan)
+set diode_reach 10.0
 
 # ECO
 # Cells that the ECO and its repair may add and move against the base database
