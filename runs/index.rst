@@ -229,12 +229,13 @@ not reach.
      - r21_side_exits
    * - 22
      - trial exit2's route (run 21) taken on by the finish stage of the new route stages, and
-       into its first antenna round
+       into its first antenna round; extracted timing of the finish stage's route
+     - -2.822 (routed, before any repair)
+     - -290.5
+     - -0.083 (routed, before any repair)
      - -
-     - -
-     - -
-     - -
-     - 3 router markers after 20 more passes on the 13-pass route's 38
+     - 3 router markers after 20 more passes on the 13-pass route's 38; 105 after 14 passes of
+       the first antenna round (763 diodes)
      - -
      - r22_route_finish
 

@@ -131,7 +131,109 @@ Antenna round 1
 Stage ``routed_antenna_1`` on the finish stage's database, at ten threads, from 06:25:
 ``check_antennas`` counted 768 nets over their ratio (886 pins), ``repair_antennas`` put in
 2,006 diodes and legalization moved 1,155 cells, and the router, in the session's first call,
-counted 21,811, 8,010, 7,211, 4,393 and 3,025 markers after its first five passes (by 06:52).
+counted::
+
+   21,811  8,010  7,211  4,393  3,025  2,500  2,131  1,907  1,826
+
+after its first nine passes, the last at 07:34, when it was stopped: the cells that
+legalization moved for the diodes took their nets' wires with them.
+
+Diodes in free sites
+--------------------
+
+A session on the finish stage's database put one ``diode_2`` for each of the 886 violating gate
+pins in a free site within 10 um of the gate, in its row or two rows on either side, and moved
+no cell: 767 pins got one (the farthest 16 um away, the search then not yet held to 10 um
+Manhattan), 119 had no free site. The wires of the 651 nets with a new diode were taken off and
+the router ran at five threads::
+
+   10,208  1,715  1,378  626  398  332  301
+
+after its first seven passes (20 minutes), when it was stopped for the flow's own run. That is
+the first round of ``flow/route_antenna.tcl`` now (``place_diodes``, reach ``diode_reach`` =
+10 um Manhattan; commit 062a6e4): on the same database it places 763 diodes for 886 pins on 648
+nets, the farthest 9.8 um from its gate. Later rounds use ``repair_antennas`` for what is left.
+
+A settings change made make run the finish stage again (07:36 to 07:59, ten threads): it gave
+the same route, 38 markers to 3.
 
 CI on commit 4ad1afc in a clean clone with an empty home folder, at four threads: 10 passed, 0
 failed, the floorplan check open only as listed (786 s of steps).
+
+ECO room and clock spread on the present placement
+--------------------------------------------------
+
+``make eco-room STAGE=grouted`` (``scripts/eco_room.tcl``, parasitics estimated from
+placement, ss, functional mode) on main's global-route database, the same as exit2's::
+
+   instance                 slack_ns added_ns   margin chain  worst endpoint (endpoints)
+   u_lms.g_pol[0].u_index      3.001    2.123    0.879 round  u_lms.index_prev[0][7]$_DFFE_PP_/D (68)
+   u_lms.g_pol[1].u_index      1.608    2.121   -0.512 round  u_lms.index_prev[1][7]$_DFFE_PP_/D (68)
+   u_predistort_h.u_index      2.707    2.451    0.256 round  u_table_h1.addr1_q[6]$_DFF_P_/D (60)
+   u_predistort_v.u_index      1.055    2.456   -1.402 round  u_table_v0.addr1_q[7]$_DFF_P_/D (60)
+
+Two of the four keep the rounding's delay (run 19, on run 18's repaired database: none).
+
+The clk_dsp sinks on the same database, with parasitics estimated from placement at ss, arrive
+from 3.013 ns (leaf ``clock_dsp_leaf_154``, beside the south table) to 3.286 ns
+(``clock_dsp_leaf_147``, registers of ``u_table_h1``), a spread of 0.27 ns; the global-route
+stage reads 3.000 to 3.710 ns (0.709 ns) on global-route parasitics. So the spread above the
+0.6 ns target comes from the clock's routed wires, not from the tree's buffering; it is not
+yet measured on extracted parasitics.
+
+Timing and clock tree of the finish stage's route
+-------------------------------------------------
+
+The finish stage's database (3 markers, before antenna repair and repair after routing) was
+extracted in a session of its own (``flow/extract.tcl``, ``STAGE=routed_finish``, four
+threads) and timed by ``flow/timing.tcl``::
+
+   routed_finish func: worst setup slack -2.822 ns, total -290.5 ns, worst hold slack -0.083 ns
+   routed_finish shift: worst setup slack 6.766 ns, total 0.0 ns, worst hold slack -0.083 ns
+
+``scripts/check_clock_tree.tcl`` on those parasitics: insertion 1.699 to 2.520 ns and skew
+0.822 ns at ss_100C_1v60 (limit 0.6 ns, FAIL); tt and ff pass (ff: 0.617 to 0.899 ns, skew
+0.283 ns). The latest sinks at ss are registers of ``u_regs`` (2.520 ns), below its clock
+gate ``u_regs.bank_clk`` and the buffered trunk that feeds it (``clock_trunk_u_regs``); the
+earliest are registers of ``u_capture`` (1.699 ns), some of them within 50 um of those of
+``u_regs`` (``u_capture.done`` at (821.6, 750.7) um, ``u_regs.pass_count[13]`` at (783.4,
+715.4) um). With parasitics estimated from placement the same registers arrive at 3.05 and
+3.09 ns, so the routed wires of the gated branch make the difference. The routed repair and
+the clock's balance on extracted parasitics have not run on this route.
+
+Antenna repair by jumpers
+-------------------------
+
+A session on the finish stage's database ran ``repair_antennas -jumper_only`` (768 nets over
+their ratio), then the router for up to 20 passes at five threads: no diode went in, and the
+router's counts (7, 7, 7, 3, 3) show no changed wire, so on detailed wires the jumper repair
+did nothing. It was stopped.
+
+The flow's first antenna round
+------------------------------
+
+Stage ``routed_antenna_1`` of commit 062a6e4 at ten threads on the finish stage's database, from
+08:00: 768 nets over their ratio and 3 markers; ``place_diodes`` put 763 diodes for 886 pins on
+648 nets (the farthest 9.8 um from its gate), and the router, in the session's first call,
+counted::
+
+   9,717  1,587  1,200  567  374  319  285  285  257  192  119  115  106  105
+
+after its first 14 passes (by 08:38). The session ended before the round's 20 passes, so the
+round's last count, its antenna check after routing, the later rounds, the repair after routing,
+fill and sign-off have not run on this route. Next: finish the antenna rounds (a round in which
+a pin has no free site within 10 um goes to ``repair_antennas``), then ``make signoff``.
+
+CI on commit 062a6e4 in a clean clone with an empty home folder, at four threads: 10 passed, 0
+failed, the floorplan check open only as listed.
+
+What this run leaves open
+-------------------------
+
+* Routing: no route of the present flow has reached zero markers through its antenna rounds;
+  the finish stage's 3 markers are one met1 short inside ``a22oi_1`` ``_74050_``.
+* Clock: 0.822 ns of skew at ss on the unrepaired route, from the gated branch of ``u_regs``.
+* ECO room: ``u_lms.g_pol[1].u_index`` -0.512 ns and ``u_predistort_v.u_index`` -1.402 ns
+  against the rounding's delay, on placement estimates.
+* The floorplan check's misses as listed in ``signoff/pending``; every other class waits for
+  a route through repair and sign-off.

@@ -104,7 +104,10 @@ passes at 38 markers (run 18: 1,941), and the gate of 116 cells is still missed.
 (`runs/r22_route_finish.rst`) split the route into stages that each route in a session of
 their own: up to 20 more passes on the first route's wires took those 38 markers to 3 (one met1
 short in a cell of the table read multiplexer), and antenna repair follows in rounds of their
-own, as does the repair after routing. That route is not yet through repair or sign-off.
+own, as does the repair after routing. The first antenna round puts a diode in free sites
+beside each violating gate and moves no cell (763 diodes for 886 pins on that route). That
+route is not yet through repair after routing or sign-off; on its extracted parasitics before
+any repair, setup at ss is -2.82 ns and clk_dsp skew 0.82 ns at ss (tt and ff pass).
 The ECO stage now repairs the timing of the paths through its new cells in a session of its
 own (on run 18's databases: -3.15 to -0.24 ns through the new cells, 140 cells added and 20
 moved in all, `runs/r18b_eco_repair.rst`).
