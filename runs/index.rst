@@ -234,8 +234,8 @@ not reach.
      - -290.5
      - -0.083 (routed, before any repair)
      - -
-     - 3 router markers after 20 more passes on the 13-pass route's 38; 105 after 14 passes of
-       the first antenna round (763 diodes)
+     - 3 router markers after 20 more passes on the 13-pass route's 38; 15 after the first antenna
+       round (763 diodes; 221 nets still over their ratio, against 768)
      - -
      - r22_route_finish
 

@@ -217,12 +217,14 @@ Stage ``routed_antenna_1`` of commit 062a6e4 at ten threads on the finish stage'
 648 nets (the farthest 9.8 um from its gate), and the router, in the session's first call,
 counted::
 
-   9,717  1,587  1,200  567  374  319  285  285  257  192  119  115  106  105
+   9,717  1,587  1,200  567  374  319  285  285  257  192  119  115  106  105  44  35  35
+   35  34  15
 
-after its first 14 passes (by 08:38). The session ended before the round's 20 passes, so the
-round's last count, its antenna check after routing, the later rounds, the repair after routing,
-fill and sign-off have not run on this route. Next: finish the antenna rounds (a round in which
-a pin has no free site within 10 um goes to ``repair_antennas``), then ``make signoff``.
+after its 20 passes (08:45:55): 15 markers, and 221 nets over their ratio (768 before). Round 2
+(``repair_antennas`` on the 221) began at 08:46 and counted 7,322, 1,841, 1,546, 775, 563, 437,
+333, 285, 201 and 157 markers after its first ten passes; the session ended during it, so its
+result, round 3, the repair after routing, fill and sign-off have not run on this route. Next:
+finish the antenna rounds, then ``make signoff``.
 
 CI on commit 062a6e4 in a clean clone with an empty home folder, at four threads: 10 passed, 0
 failed, the floorplan check open only as listed.
