@@ -16,7 +16,8 @@ module xpic_reg_bridge (
     output logic [11:0] acc_addr,
     output logic [31:0] acc_wdata,
     input  logic        acc_done,
-    input  logic [31:0] acc_rdata
+    input  logic [31:0] acc_rdata,
+    output logic        acc_wait
 );
 
     logic        req_q;
@@ -70,7 +71,8 @@ module xpic_reg_bridge (
     );
 
     // Take a request only once the previous acknowledge level is seen low, and finish it only
-    // while clk_dsp runs. A clk_dsp reset drops the level, and the held port repeats the request.
+    // while clk_dsp runs. The level stays up across a clk_dsp reset, which the front end may
+    // not even see, so that clk_dsp performs the access exactly once after its release.
     assign take = req_q && !reg_ack && !req_level && running_seen && !ack_seen;
     assign finish = req_level && ack_seen && running_seen;
 
@@ -82,7 +84,7 @@ module xpic_reg_bridge (
         end else begin
             if (take) begin
                 req_level <= 1'b1;
-            end else if (finish || !running_seen) begin
+            end else if (finish) begin
                 req_level <= 1'b0;
             end
 
@@ -117,6 +119,9 @@ module xpic_reg_bridge (
 
     // Start an access on a new request level
     assign start = !busy && req_seen && !ack_level;
+
+    // Tell the sequencer of a request that waits behind an access withdrawn by a clk_reg reset
+    assign acc_wait = start || (busy && fell && req_seen);
 
     always_ff @(posedge clk_dsp) begin
         if (start) begin

@@ -9,6 +9,7 @@ module xpic_regs #(
 
     // Access from the bridge
     input  logic             acc_req,
+    input  logic             acc_wait,
     input  logic             acc_we,
     input  logic [11:0]      acc_addr,
     input  logic [31:0]      acc_wdata,
@@ -304,9 +305,10 @@ module xpic_regs #(
     assign manual_start   = (tap_command | table_command) & ~drop_command & ~pass_command_refused;
     assign manual_refuse  = (tap_command | table_command) & ~drop_command & pass_command_refused;
 
-    // Start nothing while an access is open. A capture then never begins under a waiting
-    // capture access, and a tap, table or dpd_enable change never meets a trigger.
-    assign sequence_quiet   = access_state == ACCESS_IDLE && !acc_req;
+    // Start nothing while an access is open or waits in the bridge. A capture then never
+    // begins under a waiting capture access, and a tap, table or dpd_enable change never
+    // meets a trigger.
+    assign sequence_quiet   = access_state == ACCESS_IDLE && !acc_req && !acc_wait;
     assign sequence_table   = last_tap & dpd_enable;
     assign sequence_refused = ~capture_ever | ~capture_valid | capture_stale
                             | (sequence_table & ~capture_dpd);
@@ -384,18 +386,19 @@ module xpic_regs #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             capture_trigger <= 1'b0;
-            capture_abort   <= 1'b0;
             start_tap       <= 1'b0;
             start_table     <= 1'b0;
-            pass_abort      <= 1'b0;
         end else begin
             capture_trigger <= manual_trigger | sequence_trigger;
-            capture_abort   <= abort_command & (capture_running | pass_running);
             start_tap       <= start_any & ~start_kind;
             start_table     <= start_any & start_kind;
-            pass_abort      <= abort_command & pass_running;
         end
     end
+
+    // Abort in the cycle of the decision. A capture or pass that ends at this edge is then
+    // either stopped by it or already idle, never completed and invalidated.
+    assign capture_abort = abort_command & (capture_running | pass_running);
+    assign pass_abort    = abort_command & pass_running;
 
     // Write taps and mark disturbances
     assign tap_we    = perform_write & target == TARGET_TAP & ~pass_running;

@@ -40,6 +40,7 @@ module xpic_tx #(
     logic [11:0]          acc_addr;
     logic [31:0]          acc_wdata;
     logic                 acc_done;
+    logic                 acc_wait;
     logic [31:0]          acc_rdata;
 
     logic [TAPS*16-1:0]   coef_hv;
@@ -138,7 +139,8 @@ module xpic_tx #(
         .acc_addr  (acc_addr),
         .acc_wdata (acc_wdata),
         .acc_done  (acc_done),
-        .acc_rdata (acc_rdata)
+        .acc_rdata (acc_rdata),
+        .acc_wait  (acc_wait)
     );
 
     xpic_regs #(
@@ -148,6 +150,7 @@ module xpic_tx #(
         .rst_n               (rst_dsp_sync_n),
         .scan_en             (scan_en),
         .acc_req             (acc_req),
+        .acc_wait            (acc_wait),
         .acc_we              (acc_we),
         .acc_addr            (acc_addr),
         .acc_wdata           (acc_wdata),

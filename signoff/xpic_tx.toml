@@ -50,12 +50,12 @@ reason = "handshake request and acknowledge levels and the running flag of the c
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.hold_addr", "u_bridge.hold_we", "u_bridge.hold_wdata"]
-reason = "request fields held from before the request level rises until the acknowledge, loaded on clk_dsp only on the synchronized request"
+reason = "request fields loaded at the clk_reg edge that raises the request level and held until its acknowledge, across a clk_dsp reset too; clk_dsp loads them only once its two-flop synchronizer shows the level, two or more clk_dsp edges later"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.rdata_hold"]
-reason = "read data held from before the acknowledge level rises, loaded on clk_reg only on the synchronized acknowledge"
+reason = "read data loaded at the clk_dsp edge that raises the acknowledge level and held until the next access ends, which cannot start while that level stands; clk_reg loads it only once its two-flop synchronizer shows the acknowledge, two or more clk_reg edges later"
 
 [[crossing]]
 scheme = "reset"

@@ -2213,7 +2213,7 @@ module xpic_tx_tb;
       offset = -9;
       refused = 0;
       late = 0;
-      for (int attempt = 0; attempt < 4; attempt++) begin
+      for (int attempt = 0; attempt < 8; attempt++) begin
         start_auto_run(first_start);
         target = first_start + period + WORDS + fb_delay + offset;
         if (cycle > target - 2)
