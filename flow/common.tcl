@@ -66,6 +66,20 @@ proc corner_rules {corner} {
   return $::pdk_dir/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
 }
 
+# Set the kit's typical via resistances before an extraction, because the technology LEF
+# gives none and the extraction would take every via as 0 ohm
+proc set_via_resistances {} {
+  set in [open "$::pdk_dir/libs.tech/ngspice/r+c/res_typical__cap_typical.spice"]
+  set kit_resistances [read $in]
+  close $in
+  foreach {layer parameter} {mcon rcl1 via rcvia via2 rcvia2 via3 rcvia3 via4 rcvia4} {
+    if {![regexp -line "^\\+ *$parameter *= *(\[0-9.eE+-\]+)" $kit_resistances -> ohms]} {
+      error "set_via_resistances: no $parameter in the kit's resistances"
+    }
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 # Read the extracted parasitics of a stage for every loaded corner
 proc read_parasitics {stage} {
   foreach name $::loaded_corners {

@@ -9,15 +9,7 @@ if {![info exists rc]} { error "$corner is no corner of the flow" }
 read_stage final
 read_corner_libs [list $corner]
 
-# Set the kit's typical via resistances, because the technology LEF gives none and the
-# extraction would take every via as 0 ohm
-set in [open "$pdk_dir/libs.tech/ngspice/r+c/res_typical__cap_typical.spice"]
-set kit_resistances [read $in]
-close $in
-foreach {layer parameter} {mcon rcl1 via rcvia via2 rcvia2 via3 rcvia3 via4 rcvia4} {
-  if {![regexp -line "^\\+ *$parameter *= *(\[0-9.eE+-\]+)" $kit_resistances -> ohms]} { error "no $parameter in the kit's resistances" }
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+set_via_resistances
 
 # Extract with the kit's rules for this corner
 step "parasitics at $corner"
