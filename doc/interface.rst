@@ -109,7 +109,8 @@ While the ``clk_dsp`` domain is in reset:
 - The tables and captures keep their contents. A memory write that meets the reset
   edge is either done whole or not done, so every word holds its old or its new value.
 - A register access that was in progress is performed again after release, because the
-  request is made of levels that the requester still holds. No register has a read side
+  request is made of levels that the requester still holds. Its wait counts from two
+  ``clk_reg`` cycles after the ``clk_dsp`` domain leaves reset. No register has a read side
   effect, and status bits are cleared by writing one. A write whose acknowledge was
   already on its way when the reset began may land before the reset, after it, or both,
   so the register then holds either its reset value or the written value.
@@ -178,7 +179,8 @@ Changes while samples flow
 A coefficient write, the coefficient update at the end of a tap pass, a change of
 ``dpd_enable`` and a table write each take effect between two samples. Every sample is
 computed wholly with the old values or wholly with the new ones; the sample at which the
-change lands is not specified, because the register port is asynchronous. The tap pass
+change lands is not specified, because the register port is asynchronous. It lands on a
+sample taken before ``reg_ack`` of the write rises. The tap pass
 changes all coefficients between the same two samples.
 
 Register port
@@ -201,8 +203,9 @@ edge that drives ``reg_ack`` high, an access takes at most 8 ``clk_reg`` cycles 
 Register map
 ~~~~~~~~~~~~
 
-Word addresses are 12 bits. Unmapped words read zero and ignore writes, and so do tap
-words at or above ``TAPS`` and the reserved bits of every register.
+Word addresses are 12 bits. Tap words at or above ``TAPS`` are unmapped. Unmapped words
+read zero and ignore writes, and so do the reserved bits of every register. A write to an
+unmapped or read-only word sets no ``access_error`` and marks no capture stale.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +309,7 @@ All control registers reset to zero.
      - a pass is running
    * - 2
      - ``pass_kind``
-     - kind of the running or last started pass, 0 tap, 1 table
+     - kind of the running or last pass that ran, 0 tap, 1 table; a refused pass leaves it
    * - 3
      - ``capture_valid``
      - the last capture completed with every feedback sample valid and was not aborted
@@ -330,7 +333,7 @@ All control registers reset to zero.
      - a pass was refused and updated nothing (write one to clear)
    * - 12
      - ``access_error``
-     - a register write was not done (write one to clear)
+     - a write that the access table marks not done (write one to clear)
 
 A tap word reads the tap's accumulator rounded to the coefficient,
 ``sat(rnd(acc, 16), -128, 127)`` for each part. Writing a tap sets the datapath
@@ -340,8 +343,8 @@ and zero below.
 Commands
 ~~~~~~~~
 
-A write to ``COMMAND`` acts on its highest set bit in the order abort, trigger, tap
-pass, table pass, and the lower bits are ignored.
+A write to ``COMMAND`` acts on the first set bit in the order abort (bit 3), trigger
+(bit 0), tap pass (bit 1), table pass (bit 2), and ignores the others.
 
 - Abort stops a running capture or pass at once, marks the capture invalid
   (``capture_valid`` = 0) and clears ``auto_enable``. Abort while idle only clears
@@ -377,7 +380,8 @@ Adaptation passes
 Both passes step through the capture one pair ``n`` at a time, ``n`` = 0 to 511, each pair
 taking a slot of ``TAPS + 1`` cycles. A pass reads word ``n`` of all four captures once,
 in the first cycle of the pair's slot, and keeps what the later stages of the pair need in
-registers. Pairs with ``n < TAPS`` take their slots and update nothing. ``ref_H``,
+registers. A pass uses ``MU_TAPS`` or ``MU_TABLE`` as it was when the pass started. Pairs
+with ``n < TAPS`` take their slots and update nothing. ``ref_H``,
 ``ref_V``, ``fb_H`` and ``fb_V`` are the capture words, as 12-bit parts, and the error is
 ``e[n] = fb[n] - ref[n]`` for each polarization, with 13-bit parts. The pairs are applied
 in order, so the result equals one update after another even when consecutive pairs meet
@@ -428,10 +432,12 @@ is a tap pass. After a completed tap pass the next is a table pass if ``dpd_enab
 and a tap pass otherwise; after a table pass the next is a tap pass. A pass that is
 refused (invalid or stale capture, or a table pass on a capture with ``capture_dpd`` = 0)
 sets ``pass_error`` and does not change the order. Setting ``auto_enable`` from 0 to 1
-starts the order again with a capture and a tap pass, and the kind of every later pass is
-chosen when that pass starts, from ``dpd_enable`` at that time. The next capture starts
+starts the order again. A capture or pass that runs when ``auto_enable`` is set finishes,
+and the order then starts with a new capture and a tap pass. The kind of every later pass
+is chosen when that pass starts, from ``dpd_enable`` at that time. The next capture starts
 once the pass has ended, or at once after a refused pass, but never while a register
-access to a capture is waiting. Clearing ``auto_enable`` lets the running capture or pass
+access to a capture is waiting. The next capture takes its first sample at most 8 cycles
+after the pass ends or is refused, unless a register access is open or waiting then. Clearing ``auto_enable`` lets the running capture or pass
 finish.
 
 Register access during captures and passes
@@ -492,7 +498,8 @@ together. The table gives the outcome of each access and its wait in ``clk_dsp``
      - not done, ``access_error``
      - not done, ``access_error``
 
-A write that is not done still gets its acknowledge. A table write from the register port
+A register access to a capture that waits for a capture is done before the pass that
+follows it starts. A write that is not done still gets its acknowledge. A table write from the register port
 in the same cycle as the datapath's read of that entry gives the datapath the new word. A
 write to ``CONTROL`` that changes ``dpd_enable`` during a capture marks it stale. A write to
 ``FB_DELAY`` during a capture has no effect on that capture.
