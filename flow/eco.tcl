@@ -15,14 +15,14 @@ set fill_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
   sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 # Fill taken out round the new cells, in um
 set fill_margin 30
-# On a converged base route, stop the detailed router after its third pass. On a routed database
-# its first three passes route and repair only the nets without wires, and later ones rip up any
-# net with a marker, the base route's nets too.
-set eco_route_iterations 2
-set clash_rounds 2
-
-# The base route's own markers, which a clash round leaves out: it reroutes only the nets of
-# markers that the base route did not have
+# The router runs once in this session, because a second call works from its own copy of the
+# first route's wires and starts again with thousands of markers (run 18's trial on run 17's
+# route: 6,716 after its first pass, against 1,850 before it). On a converged base route it goes
+# on until no marker is left or for finish_passes passes, whose later passes rip up and repair
+# any net in a marker. On a base route that did not converge, its later passes rework every net
+# in a marker, base nets too. Run 18's trial on run 17's route took 33 minutes for seven passes
+# to 1,850 markers (base route: 1,805), and the eighth had not ended after ten minutes, so
+# there it stops after seven.
 set base_report $base_dir/reports/route_drc.rpt
 if {![file exists $base_report]} {
   puts "eco: ERROR no detailed-routing report of the base revision at $base_report"
@@ -34,19 +34,8 @@ foreach marker [read_markers $base_report] {
   dict set base_marker_keys [lindex $marker 0] 1
   incr base_markers
 }
-# On a base route that did not converge, rerouting the neighbours of the changed nets in markers
-# doubled the markers: runs 13b and 13c went from 13,451 to 27,153 after one round, and run 18's
-# trial on run 17's route, with the base route's markers left out, from 4,837 after three passes
-# to 10,323 after one round of 554 nets. There the ECO runs seven passes of the router, whose
-# later passes rip up and repair every net in a marker, base nets too. In that trial the seven
-# took 33 minutes to 1,850 markers (run 17's base route: 1,805), and the eighth had not ended
-# after ten minutes, as the base route's last passes took 27 to 38 minutes each.
-set eco_route_passes 7
-if {$base_markers > 0} {
-  set clash_rounds 0
-  set eco_route_iterations [expr {$eco_route_passes - 1}]
-}
-puts "eco: the base route left $base_markers markers, so $clash_rounds clash rounds and [expr {$eco_route_iterations + 1}] passes of the router"
+set eco_route_passes [expr {$base_markers > 0 ? 7 : $finish_passes}]
+puts "eco: the base route left $base_markers markers, so at most $eco_route_passes passes of the router"
 # Farthest that a diode may stand from the gate pin that it protects, in um
 set diode_reach 10.0
 
@@ -287,13 +276,13 @@ proc violating_pins {file} {
   return $pins
 }
 
-# Run the detailed router's first passes. The markers of its last run are dropped first,
-# because it reads them back from the database and reports them again with its own.
+# Run the detailed router. The markers of the base route are dropped first, because it reads
+# them back from the database and reports them again with its own.
 proc detailed_passes {} {
   split_wires
   set category [$::block findMarkerCategory DRC]
   if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
-  detailed_route -output_drc $::report_dir/eco_route_drc.rpt -droute_end_iter $::eco_route_iterations -verbose 1
+  detailed_route_again -output_drc $::report_dir/eco_route_drc.rpt -droute_end_iter [expr {$::eco_route_passes - 1}] -verbose 1
   set inherited 0
   set markers [read_markers $::report_dir/eco_route_drc.rpt]
   foreach marker $markers {
@@ -301,52 +290,6 @@ proc detailed_passes {} {
   }
   puts "eco: [llength $markers] markers after the ECO's route, $inherited of them as the base route left them"
   return $markers
-}
-
-# Route the given nets again along their guides
-proc route_nets {nets} {
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  detailed_passes
-}
-
-# Nets that share a marker of the router with a rerouted net, clock and supply nets apart,
-# in markers that the base route did not have
-proc clashing_nets {} {
-  set names {}
-  foreach net $::rerouted { dict set names [$net getName] 1 }
-  set clashing {}
-  foreach marker [read_markers $::report_dir/eco_route_drc.rpt] {
-    lassign $marker key sources
-    if {[dict exists $::base_marker_keys $key]} continue
-    set touched 0
-    foreach name $sources {
-      if {[dict exists $names $name]} { set touched 1 }
-    }
-    if {!$touched} continue
-    foreach name $sources {
-      set net [$::block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-      dict set clashing $net 1
-    }
-  }
-  return [dict keys $clashing]
-}
-
-# Route the rerouted nets and their neighbours in the markers again, because the first passes
-# of the router leave the wires of other nets where they are
-proc clear_clashes {} {
-  for {set round 1} {$round <= $::clash_rounds} {incr round} {
-    set clashing [clashing_nets]
-    puts "eco: [llength $clashing] nets in markers with the rerouted nets"
-    if {![llength $clashing]} return
-    set ::rerouted [lsort -unique [concat $::rerouted $clashing]]
-    step "detailed_route, round [expr {$round + 1}]"
-    route_nets $clashing
-  }
-  puts "eco: [llength [clashing_nets]] nets left in markers with the rerouted nets"
 }
 
 # Occupied stretches of the rows within reach of the given points, {x y} in dbu: a dict from a
@@ -826,7 +769,6 @@ step "global_route -end_incremental"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 step "detailed_route"
 detailed_passes
-clear_clashes
 
 # Put a diode beside each gate pin that the antenna check still finds on the rerouted nets
 step "check_antennas"
@@ -834,11 +776,10 @@ global_route -start_incremental -allow_congestion
 set diodes {}
 set diode_pins {}
 set failing {}
-# The diodes need a second detailed route in this session, and there the router works from its
-# own copy of the first route's wires. On a base route that did not converge, run 18's trial on
-# run 17's route put 22 diodes beside the gates of 18 nets and left 2 nets over their ratio,
-# but the second route went from 6,716 markers after its first pass to 3,521 after seven,
-# against 1,850 before it. There the nets stay over their ratio, listed by name.
+# The nets of the diodes are left without wires, and the timing repair routes them in its own
+# session, because a second route in this one would start again from thousands of markers. Their
+# extracted parasitics in the patched stage are therefore missing. On a base route that did not
+# converge the nets stay over their ratio, listed by name.
 set diode_route [expr {$base_markers == 0}]
 set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
 foreach net $rerouted {
@@ -920,14 +861,7 @@ if {[llength $diodes]} {
 }
 global_route -end_incremental -allow_congestion
 if {[llength $diodes]} {
-  step "detailed_route for the diodes"
-  detailed_passes
-  clear_clashes
-  set left 0
-  foreach net $failing {
-    if {[check_antennas -net [$net getName]] > 0} { incr left }
-  }
-  puts "eco: $left rerouted nets still over their antenna ratio"
+  puts "eco: [llength $diodes] diodes placed, whose nets the timing repair routes"
 }
 check_placement -verbose
 

@@ -11,8 +11,8 @@ set fill_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
   sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set reload_patched {read_parasitics patched}
 
-# Route as many passes as the ECO stage did: three where its route converged, seven where it
-# left markers, whose later passes rip up and repair every net in a marker
+# Route at most as many passes as the ECO stage did: finish_passes where its route converged,
+# seven where it left markers, whose later passes rip up and repair every net in a marker
 set patched_report $report_dir/eco_route_drc.rpt
 if {![file exists $patched_report]} {
   puts "eco_repair: ERROR no detailed-routing report of the patched database at $patched_report"
@@ -21,8 +21,16 @@ if {![file exists $patched_report]} {
 set patched_markers [read_markers $patched_report]
 set patched_marker_keys {}
 foreach marker $patched_markers { dict set patched_marker_keys [lindex $marker 0] 1 }
-set route_iterations [expr {[llength $patched_markers] ? 6 : 2}]
-puts "eco_repair: the patched route left [llength $patched_markers] markers, so [expr {$route_iterations + 1}] passes of the router"
+set route_passes [expr {[llength $patched_markers] ? 7 : $finish_passes}]
+puts "eco_repair: the patched route left [llength $patched_markers] markers, so at most $route_passes passes of the router"
+
+# Nets that the ECO stage left without wires, the nets of its diodes, which this route takes on
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted $net }
+}
+puts "eco_repair: [llength $unrouted] nets without wires from the ECO stage"
 
 # Count the cells that the ECO stage added, which share the limit with the repair's
 set eco_cells {}
@@ -255,6 +263,7 @@ foreach net [$block getNets] {
 if {[llength $changed]} {
   foreach net [nets_over $changed] { dict set dirty $net 1 }
 }
+foreach net $unrouted { dict set dirty $net 1 }
 set rerouted [dict keys $dirty]
 foreach net $rerouted {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -268,7 +277,7 @@ step "detailed_route"
 split_wires
 set category [$block findMarkerCategory DRC]
 if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
-detailed_route -output_drc $report_dir/eco_repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route_again -output_drc $report_dir/eco_repair_drc.rpt -droute_end_iter [expr {$route_passes - 1}] -verbose 1
 set markers [read_markers $report_dir/eco_repair_drc.rpt]
 set inherited 0
 foreach marker $markers {

@@ -279,6 +279,10 @@ flow_inputs_eco_timing := flow/eco_timing.tcl $(flow_common) $(flow_sdc) $(ECO_B
 # Run one OpenROAD stage of the ECO revision: log name, script and any further variables
 eco_openroad = mkdir -p $(ECO_BUILD)/logs && $(eco_env) $(3) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/$(1).log $(2)
 
+# Run an ECO stage that routes, again while it ends with status 3, as flow_openroad_again does
+eco_openroad_again = rm -f $(ECO_BUILD)/reports/$(1)_no_access.txt; for try in 1 2 3 4; do status=0; \
+  $(call eco_openroad,$(1),$(2),FLOW_STAGE=$(1) $(3)) || status=$$?; [ $$status -eq 3 ] || break; done; exit $$status
+
 .PHONY: eco eco-sources eco-synth eco-stage eco-bench eco-bench-taps check-eco
 
 # The ECO synthesis runs this file again with the ECO folder as its build folder
@@ -314,7 +318,7 @@ $(ECO_BUILD)/%.inputs: $$(flow_inputs_$$*) flow-force
 
 # Patch the routed base database
 $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/eco.inputs
-	$(call eco_openroad,eco,flow/eco.tcl)
+	@$(call eco_openroad_again,eco,flow/eco.tcl)
 
 # Extract the patched database in a session of its own, repair the timing of the paths through
 # the new cells on its parasitics, and stream the repaired ECO revision
@@ -322,7 +326,7 @@ $(eco_patched_spef) &: $(ECO_BUILD)/eco_patched_spef.inputs
 	$(call eco_openroad,patched_spef,flow/extract.tcl,STAGE=patched)
 
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/xpic_tx.gds &: $(ECO_BUILD)/eco_repair.inputs
-	$(call eco_openroad,eco_repair,flow/eco_repair.tcl)
+	@$(call eco_openroad_again,eco_repair,flow/eco_repair.tcl)
 
 # Extract the ECO revision and time both ECO databases against the base revision
 $(eco_spef) &: $(ECO_BUILD)/eco_spef.inputs
