@@ -28,7 +28,7 @@ Pins are 0.3 um wide, reach 2 um into the die and stand two routing tracks apart
 groups are placed in the order of ``flow/pin_order.tcl``, west to east on the north and
 south edges and south to north on the west and east edges, and a bus from its highest
 bit down, so ``mod_h[23]`` lies south of ``mod_h[0]``. The spans below are the pin
-centres in run 11, and run 18's ``xpic_tx_pins.csv`` gives the same.
+centres of run 23's pin stage.
 
 .. list-table::
    :header-rows: 1
@@ -55,22 +55,14 @@ centres in run 11, and run 18's ``xpic_tx_pins.csv`` gives the same.
      - 459.34 to 490.62
    * - south
      - met2
-     - ``obs_valid``, ``obs_h[23:0]``
-     - 747.73 to 769.81
-   * - south
-     - met2
-     - ``obs_v[23:0]``
-     - 1334.23 to 1355.39
+     - ``obs_valid``, ``obs_h[23:0]``, ``obs_v[23:0]``
+     - 1279.49 to 1323.65
    * - north
      - met2
      - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``,
-       ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
-     - 721.97 to 795.57
-   * - north
-     - met2
-     - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``rst_dsp_n``, ``clk_dsp``,
-       ``scan_out[7:0]``
-     - 1336.07 to 1353.55
+       ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``scan_mode``, ``scan_en``,
+       ``scan_in[7:0]``, ``rst_dsp_n``, ``clk_dsp``, ``scan_out[7:0]``
+     - 756.01 to 848.01
 
 The view ``xpic_tx_pins.csv`` lists every pin with its direction, edge, layer and centre,
 read from the routed database.
