@@ -117,9 +117,16 @@ run replaces them.
 **RTL freeze.** The RTL was frozen at commit 1a6d21f. It changed once after the freeze, at
 commit f4362b8, to make the captures single-ported, because the routing reports of runs
 09 and 10 showed the captures' read ports taking pins and tracks that the side channels
-could not give. The core stays at the frozen 2078.74 x 1387.20 um (die 2103.58 x 1414.40
-um), which the locked limits now hold as a goal. The netlist has 44,514 cells,
-399,429 um², and 430,749 um² with every flop at its scan twin's area, 43.8% of the free core.
+could not give. It changed a second time at commit 692f84f, after the ECO revision of
+release 1.1, to mend three races that the interface specification does not allow: an abort
+performed in the last cycle of a capture or pass completed it and still cleared
+`capture_valid`, a register access that met a `clk_dsp` reset of three to five cycles was
+performed twice after the release, and an auto capture could start while a capture read
+waited behind an access left by a `clk_reg` reset. The base revision is therefore laid out
+again and the ECO patch applied again on the changed sources. The core stays at the frozen
+2078.74 x 1387.20 um (die 2103.58 x 1414.40 um), which the locked limits now hold as a goal.
+The netlist of run 23 has 44,190 cells, 400,313 um², and 431,620 um² with every flop at
+its scan twin's area, 43.9% of the free core (release 1.1: 44,514 cells, 399,429 um²).
 
 ## Using the repository
 
