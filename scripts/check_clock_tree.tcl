@@ -262,6 +262,7 @@ if {$unparsed && ![dict size $arrivals]} { give_up "no path tag could be read ($
 
 # Judge each corner
 set failed 0
+set items_failed 0
 foreach corner $corners {
   set measured [expr {[dict exists $arrivals $corner] ? [dict get $arrivals $corner] : {}}]
   set counts {flop 0 macro 0}
@@ -275,13 +276,13 @@ foreach corner $corners {
   foreach iterm $macro_clock_pins {
     if {![dict exists $measured $iterm]} { lappend missing "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
   }
-  if {[llength $missing]} { lappend problems "[llength $missing] macro clock pins not reached ([lrange $missing 0 3])" }
-  if {[llength $macro_clock_pins] != $expected_macro_pins} { lappend problems "[llength $macro_clock_pins] clocked macro clock pins against $expected_macro_pins" }
-  if {[llength $open_pins]} { lappend problems "[llength $open_pins] macro clock pins unconnected ([lrange $open_pins 0 3])" }
-  if {![dict get $counts flop]} { lappend problems "no flop clock pin reached" }
+  if {[llength $missing]} { lappend problems "macro reach" "[llength $missing] macro clock pins not reached ([lrange $missing 0 3])" }
+  if {[llength $macro_clock_pins] != $expected_macro_pins} { lappend problems "macro count" "[llength $macro_clock_pins] clocked macro clock pins against $expected_macro_pins" }
+  if {[llength $open_pins]} { lappend problems "macro connections" "[llength $open_pins] macro clock pins unconnected ([lrange $open_pins 0 3])" }
+  if {![dict get $counts flop]} { lappend problems flops "no flop clock pin reached" }
   if {!$tree_size} {
     puts "  insertion  not measured, because the clock is ideal"
-    lappend problems "ideal clock, no tree to measure"
+    lappend problems tree "ideal clock, no tree to measure"
   } elseif {[dict size $measured]} {
     set order [lsort -real -stride 2 -index 1 $measured]
     set earliest [lindex $order 1]
@@ -304,23 +305,35 @@ foreach corner $corners {
     foreach {iterm time} [lrange $order 0 [expr {2 * $count - 1}]] {
       puts [format "  earliest   %.3f %s" $time [lindex [dict get $sinks $iterm] 1]]
     }
-    if {$latest > $insertion_limit} { lappend problems [format "insertion %.3f ns over %.3f ns" $latest $insertion_limit] }
-    if {$skew > $skew_limit} { lappend problems [format "skew %.3f ns over %.3f ns" $skew $skew_limit] }
+    set latest_pin [lindex [dict get $sinks [lindex $order end-1]] 1]
+    if {$latest > $insertion_limit} {
+      lappend problems insertion [format "%.3f ns against at most %.3f ns, at %s" $latest $insertion_limit $latest_pin]
+    }
+    if {$skew > $skew_limit} {
+      lappend problems skew [format "%.3f ns against at most %.3f ns, from %.3f to %.3f ns" $skew $skew_limit $earliest $latest]
+    }
   } else {
-    lappend problems "no arrival of $clock_name at any sink"
+    lappend problems arrivals "no arrival of $clock_name at any sink"
+  }
+
+  # Print one line for each failing item, with its figure where it has one
+  foreach {item text} $problems {
+    puts "FAIL $corner $item: $text"
+    incr items_failed
   }
   if {[llength $problems]} {
-    puts "  FAIL $corner: [join $problems {; }]"
     incr failed
   } else {
-    puts "  PASS $corner"
+    puts "PASS $corner"
   }
 }
 
 puts ""
 if {$failed} {
   puts "check_clock_tree: FAIL at $failed of [llength $corners] corners"
+  puts "END check_clock_tree: $items_failed failed"
   exit 1
 }
 puts "check_clock_tree: PASS at every corner"
+puts "END check_clock_tree: 0 failed"
 exit 0

@@ -23,23 +23,10 @@ if {[info exists ::env(FLOORPLAN_AMEND)]} {
   source $::env(FLOORPLAN_AMEND)
 }
 
-# Read the open items, whose keys name a kind of item as floorplan.FIRST_SECOND
-set open_items {}
-if {[file exists $root/signoff/pending]} {
-  set pending [open $root/signoff/pending]
-  foreach line [split [read $pending] "\n"] {
-    if {[regexp {^(floorplan\.\S+)\s+\S} $line -> key]} { lappend open_items $key }
-  }
-  close $pending
-}
-
-# Print one item's verdict; a listed miss is shown as open and still printed
+# Print one item's verdict
 proc verdict {item ok detail} {
-  set key floorplan.[join [lrange [split $item " "] 0 1] _]
   if {$ok} {
     puts "PASS $item: $detail"
-  } elseif {$key in $::open_items} {
-    puts "OPEN $item: $detail (listed as $key in signoff/pending)"
   } else {
     puts "FAIL $item: $detail"
     incr ::failed
@@ -80,8 +67,8 @@ foreach inst [[[$scan_db getChip] getBlock] getInsts] {
 set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 set utilization_limit [expr {$target_utilization + $utilization_tolerance}]
 verdict utilization [expr {$utilization <= $utilization_limit}] \
-  [format "%.1f%% of the free core from %.0f um2 of cells (at most %.0f%%)" \
-    [expr {100 * $utilization}] $cell_area [expr {100 * $utilization_limit}]]
+  [format "%.1f%% against at most %.0f%%, of the free core from %.0f um2 of cells" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_limit}] $cell_area]
 
 # Macros: the plan's ring, corners and orientations, never turned 90 degrees. The captures turn
 # their tied read-port edges to the core edges.
@@ -139,7 +126,7 @@ foreach channel [macro_channels] {
   if {$gap ne ""} {
     verdict "table gap $name" [expr {abs($width - $gap) <= $site_width}] [format "%.1f um (%.1f within %.2f)" $width $gap $site_width]
   } else {
-    verdict "channel $name" [expr {$width >= $least && $width >= $channel_width_min}] [format "%.1f um (at least %.1f)" $width $least]
+    verdict "channel $name" [expr {$width >= $least && $width >= $channel_width_min}] [format "%.1f um against at least %.1f um" $width [expr {max($least, $channel_width_min)}]]
   }
 }
 set sizes {}
@@ -523,8 +510,8 @@ foreach passage [passages] {
   set nets [expr {[dict exists $crossings $name] ? [llength [dict get $crossings $name]] : 0}]
   set budget [expr {int(floor($mouth_share * ($met2 + $met4)))}]
   verdict "mouth $name" [expr {$met2 > 0 && $nets <= $budget}] \
-    [format "%d nets across, %.0f%% of %d free met2 and met4 tracks (at most %d at %.0f%%), %.0f%% of met2 alone" \
-      $nets [expr {100.0 * $nets / ($met2 + $met4)}] [expr {$met2 + $met4}] $budget [expr {100 * $mouth_share}] [expr {100.0 * $nets / max($met2, 1)}]]
+    [format "%d nets against at most %d nets, %.0f%% of %d free met2 and met4 tracks (budget at %.0f%%), %.0f%% of met2 alone" \
+      $nets $budget [expr {100.0 * $nets / ($met2 + $met4)}] [expr {$met2 + $met4}] [expr {100 * $mouth_share}] [expr {100.0 * $nets / max($met2, 1)}]]
 }
 
 # Density by region: cells over the rows open to placement in each unit region, and in 100 um
@@ -615,12 +602,12 @@ foreach {name region kind} $regions {
   set limit [dict get $density_limits $kind]
   if {$kind eq "index"} {
     verdict "density $name" [expr {$room > 0 && $density < $limit}] \
-      [format "%.1f%% of %.0f um2 of open rows, %.0f um2 free (below %.0f%%)" [expr {100 * $density}] $room [expr {$room - $total}] [expr {100 * $limit}]]
+      [format "%.1f%% against less than %.0f%%, of %.0f um2 of open rows, %.0f um2 free" [expr {100 * $density}] [expr {100 * $limit}] $room [expr {$room - $total}]]
     incr number
     continue
   }
   verdict "density $name" [expr {$room > 0 && $density <= $limit}] \
-    [format "%.1f%% of %.0f um2 of open rows, %.0f um2 free (at most %.0f%%)" [expr {100 * $density}] $room [expr {$room - $total}] [expr {100 * $limit}]]
+    [format "%.1f%% against at most %.0f%%, of %.0f um2 of open rows, %.0f um2 free" [expr {100 * $density}] [expr {100 * $limit}] $room [expr {$room - $total}]]
 
   # Judge the bins with at least half their area in rows
   lassign $region rx0 ry0
@@ -642,8 +629,8 @@ foreach {name region kind} $regions {
     lassign $worst bin_density bin_x bin_y
     set excess [expr {$bin_density - $density}]
     verdict "evenness $name" [expr {$excess <= $density_bin_excess}] \
-      [format "mean %.1f%%, worst of %d bins %.1f%% at (%.0f, %.0f), %.2f points above the mean (at most %.0f)" \
-        [expr {100 * $density}] $counted [expr {100 * $bin_density}] $bin_x $bin_y [expr {100 * $excess}] [expr {100 * $density_bin_excess}]]
+      [format "%.2f points against at most %.0f points, the worst of %d bins %.1f%% at (%.0f, %.0f) against the mean of %.1f%%" \
+        [expr {100 * $excess}] [expr {100 * $density_bin_excess}] $counted [expr {100 * $bin_density}] $bin_x $bin_y [expr {100 * $density}]]
   }
   incr number
 }
@@ -651,6 +638,8 @@ foreach {name region kind} $regions {
 # Close with the verdict
 if {$failed} {
   puts "FLOORPLAN CHECK FAILED: $failed items"
+  puts "END check_floorplan: $failed failed"
   exit 1
 }
 puts "FLOORPLAN CHECK PASSED"
+puts "END check_floorplan: 0 failed"

@@ -27,37 +27,23 @@ step() {
   fi
 }
 
-# Run an own check whose failure is open when signoff/pending lists its key
+# Run an own check and judge its log against the base revision's row in signoff/pending
 own_step() {
   local name=$1
   shift
-  if grep -q "^$name\b" signoff/pending 2>/dev/null; then
-    echo "ci: $name is listed in signoff/pending, so a failure is open"
-    if "$@" > "$log_dir/$name.log" 2>&1; then
-      echo "ci: $name passed, and its row in signoff/pending must be removed"
-      failed=$((failed + 1))
-      failures+=("$name")
-    else
-      local row unlisted=0
-      row=$(grep "^$name\b" signoff/pending)
-      while IFS= read -r item; do
-        if ! grep -qF -- "$item" <<< "$row"; then
-          echo "ci: $name fails on '$item', which signoff/pending does not name"
-          unlisted=$((unlisted + 1))
-        fi
-      done < <(grep "^FAIL " "$log_dir/$name.log" | sed 's/^FAIL \([^:]*\):.*/\1/')
-      if [ "$unlisted" -eq 0 ] && grep -q "^FAIL " "$log_dir/$name.log"; then
-        passed=$((passed + 1))
-        echo "ci: $name OPEN, failed only as listed:"
-        grep "^FAIL " "$log_dir/$name.log" | sed 's/^/    /'
-      else
-        failed=$((failed + 1))
-        failures+=("$name")
-        tail -25 "$log_dir/$name.log" | sed 's/^/    /'
-      fi
-    fi
+  local start=$SECONDS status=0 verdict=0
+  echo "ci: $name started"
+  "$@" > "$log_dir/$name.log" 2>&1 || status=$?
+  tclsh scripts/judge_own_check.tcl "$name" xpic_tx "$status" "$log_dir/$name.log" > "$log_dir/$name.verdict" 2>&1 || verdict=$?
+  sed 's/^/ci: /' "$log_dir/$name.verdict"
+  if [ "$verdict" -eq 0 ] || [ "$verdict" -eq 3 ]; then
+    passed=$((passed + 1))
+    echo "ci: $name judged in $((SECONDS - start)) s"
   else
-    step "$name" "$@"
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log" | sed 's/^/    /'
   fi
 }
 
@@ -69,14 +55,14 @@ function_pid=$!
 
 # Simulate the RTL outside sign-off
 step reset_x make reset-x
-own_step bench_taps make bench-taps
+step bench_taps make bench-taps
 step bench_sram_x make bench-sram-x
 
 # Take the flow through detailed placement, with its own failure checks
 step place make place
 
 # Hold the placed design to the plan and the constraints to the limits
-own_step floorplan make check-floorplan
+own_step floorplan env BUILD_DIR=build/xpic_tx STAGE=placed openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 step floorplan_bad_input make check-floorplan-bad
 step early make early
 step scan_shift bash scripts/run_scan_shift.sh build/xpic_tx chains

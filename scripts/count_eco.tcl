@@ -72,9 +72,9 @@ foreach name $moved { puts "count_eco: moved $name" }
 foreach name $resized { puts "count_eco: resized $name" }
 foreach name $removed { puts "count_eco: removed $name" }
 puts "count_eco: fill cells $fill_base in the base, $fill_eco in the ECO"
-verdict "cells added" [expr {[llength $added] <= $cells_added_limit}] "[llength $added] (at most $cells_added_limit)"
-verdict "cells moved" [expr {[llength $moved] <= $cells_moved_limit}] "[llength $moved] (at most $cells_moved_limit)"
-verdict "cells removed" [expr {[llength $removed] == 0}] "[llength $removed]"
+verdict "cells added" [expr {[llength $added] <= $cells_added_limit}] "[llength $added] cells against at most $cells_added_limit cells"
+verdict "cells moved" [expr {[llength $moved] <= $cells_moved_limit}] "[llength $moved] cells against at most $cells_moved_limit cells"
+verdict "cells removed" [expr {[llength $removed] == 0}] "[llength $removed] cells against at most 0 cells"
 
 # The macros are frozen, whatever else moves
 set moved_macros [lmap name $moved { expr {[[[$blocks(eco) findInst $name] getMaster] isBlock] ? $name : [continue]} }]
@@ -126,6 +126,8 @@ puts "count_eco: [llength $resized] cells resized"
 
 if {$failures} {
   puts "count_eco: $failures checks failed"
+  puts "END count_eco: $failures failed"
   exit 1
 }
 puts "count_eco: every check passed"
+puts "END count_eco: 0 failed"

@@ -69,7 +69,7 @@ set worst {}
 foreach owner $owners {
   set paths [find_timing_paths -from [get_pins $owner.square_*/CLK] -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
-    puts "eco_room: FAIL no timed path from the squares of $owner"
+    puts "FAIL $owner: no timed path from its squares"
     incr failed
     continue
   }
@@ -140,13 +140,15 @@ foreach row $rows {
   lassign $row owner slack added margin longest
   set verdict [expr {$margin >= 0 ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} { incr failed }
-  puts [format "%s %s: worst setup slack %.3f ns from its squares, the rounding adds %.3f ns (%s chain), margin %.3f ns" \
+  puts [format "%s %s: %.3f ns against at least %.3f ns, the worst setup slack from its squares against the delay of the %s chain, margin %.3f ns" \
     $verdict $owner $slack $added $longest $margin]
 }
 
 # Close with the verdict
 if {$failed} {
   puts "ECO ROOM FAILED at $stage: $failed items"
+  puts "END eco_room: $failed failed"
   exit 1
 }
 puts "ECO ROOM PASSED at $stage"
+puts "END eco_room: 0 failed"

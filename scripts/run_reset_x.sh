@@ -36,6 +36,10 @@ simulate() {
   fi
   vvp -n "$build/$name.vvp" > "$build/$name.log" 2>&1 || true
   grep "^reset_x:" "$build/$name.log" | sed "s/^/  $name /"
+  if ! grep -q -E "^reset_x: (PASS|FAIL)$" "$build/$name.log"; then
+    echo "run_reset_x: FAIL, the simulation of $name stopped before its verdict (see $build/$name.log)" >&2
+    exit 1
+  fi
   tail -n 3 "$build/$name.log" | grep -q "^reset_x: PASS"
 }
 
@@ -43,6 +47,7 @@ echo "run_reset_x: $(command -v iverilog)"
 echo "run_reset_x: design as written"
 if ! simulate design "${rtl[@]}"; then
   echo "run_reset_x: FAIL, an output is unknown after reset"
+  echo "END run_reset_x: 1 failed"
   exit 1
 fi
 
@@ -60,7 +65,9 @@ if ! grep -q "dac <= dac;" "$build/unreset/xpic_predistort.sv"; then
 fi
 if simulate unreset "${unreset[@]}"; then
   echo "run_reset_x: FAIL, the unreset copy passed"
+  echo "END run_reset_x: 1 failed"
   exit 1
 fi
 echo "run_reset_x: the unreset copy failed as it must"
 echo "run_reset_x: PASS"
+echo "END run_reset_x: 0 failed"

@@ -94,12 +94,22 @@ status=0
 timeout "${SCAN_TIMEOUT:-3600}" vvp -n "$work/scan_shift.vvp" "${plusargs[@]}" 2>&1 | tee "$work/simulate.log" || status=$?
 echo "run_scan_shift: simulated in $((SECONDS - start)) s"
 
+# Stop here if the simulation ended before the testbench gave its verdict
+if ! grep -q -E "^scan_shift: (PASS|FAIL), " "$work/simulate.log"; then
+  fail "the simulation ended with status $status before its verdict (see $work/simulate.log)"
+fi
+
 # Report each chain's verdict
+failed=0
 for bit in 0 1 2 3 4 5 6 7; do
   verdict=$(grep -m 1 "^scan_shift: chain $bit " "$work/simulate.log" | awk '{ print $4 }' | tr -d ,)
   echo "run_scan_shift: chain $bit on ${clock_of[$bit]}, ${length_of[$bit]} flops: ${verdict:-not judged}"
+  [ "$verdict" = PASS ] || failed=$((failed + 1))
 done
-if [ "$status" -ne 0 ] || ! grep -q "^scan_shift: PASS" "$work/simulate.log"; then
-  fail "see $work/simulate.log"
+if [ "$status" -ne 0 ] || [ "$failed" -ne 0 ] || ! grep -q "^scan_shift: PASS" "$work/simulate.log"; then
+  echo "run_scan_shift: FAIL, see $work/simulate.log"
+  echo "END run_scan_shift: $((failed > 0 ? failed : 1)) failed"
+  exit 1
 fi
 echo "run_scan_shift: PASS"
+echo "END run_scan_shift: 0 failed"

@@ -18,22 +18,23 @@ mkdir -p "$log_dir"
 failed=0
 open_items=0
 
-# Judge one own check: a failure listed in signoff/pending under its key is open
+# Run one own check and judge its log against its row in signoff/pending
 own_check() {
   local key=$1
   shift
   echo "signoff: $key started"
-  if "$@" > "$log_dir/$key.log" 2>&1; then
-    echo "signoff: $key PASS"
-  elif grep -q "^$key\b" signoff/pending 2>/dev/null; then
-    echo "signoff: $key OPEN, listed in signoff/pending"
-    tail -5 "$log_dir/$key.log" | sed 's/^/    /'
-    open_items=$((open_items + 1))
-  else
-    echo "signoff: $key FAIL"
-    tail -15 "$log_dir/$key.log" | sed 's/^/    /'
-    failed=$((failed + 1))
-  fi
+  local status=0 verdict=0
+  "$@" > "$log_dir/$key.log" 2>&1 || status=$?
+  tclsh scripts/judge_own_check.tcl "$key" "$name" "$status" "$log_dir/$key.log" > "$log_dir/$key.verdict" 2>&1 || verdict=$?
+  sed 's/^/signoff: /' "$log_dir/$key.verdict"
+  case $verdict in
+    0) ;;
+    3) open_items=$((open_items + 1)) ;;
+    *)
+      tail -15 "$log_dir/$key.log" | sed 's/^/    /'
+      failed=$((failed + 1))
+      ;;
+  esac
 }
 
 # Run the sign-off command on every check

@@ -126,7 +126,7 @@ um), which the locked limits now hold as a goal. The netlist has 44,514 cells,
 The test command is `bash .ci/run`, which runs `make ci`. You need:
 
 - `signoff`, the sign-off command installed on this machine, which judges every result;
-- Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout on the path;
+- Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and `tclsh` on the path;
 - the sky130A PDK in `$PDK_ROOT`, with its SRAM macros, and the OpenROAD flow scripts'
   sky130hd platform in `$FLOW_HOME`, whose files the flow reads at run time.
 
@@ -146,6 +146,15 @@ The test command is `bash .ci/run`, which runs `make ci`. You need:
 | `make eco-bench` | the testbench runs on the patched sources, the index rounding cases included |
 | `make eco-bench-taps` | the testbench at one, two and three taps on the patched sources |
 | `make handoff` | the hand-off views of the revision in `FLOW_BUILD` and their check (`doc/integration.rst`) |
+
+An own check that fails counts as open only when its key has a row in `signoff/pending`, the
+check printed its end line (`END check_floorplan: 6 failed`, for example), and every item that
+failed is quoted in that row and measures no worse than the figure and limit quoted there.
+Quote each item between backquotes with its name, figure and limit as its check prints them,
+and add the revision where the two revisions differ:
+`` `ss_100C_1v60 skew 0.653 ns against at most 0.6 ns in xpic_tx_eco` ``. Every other failure
+fails `make signoff` and CI, and so does a pass while the row still gives figures for that
+revision.
 
 Builds go to `build/`, which is never committed. Each flow stage saves its database and
 runs again only when the content of its inputs changes.
