@@ -19,6 +19,9 @@ runs=(
   "+test=reset_phase"
   "+test=capture_port"
   "+test=engine_reset"
+  "+test=abort_end"
+  "+test=reset_dsp_access"
+  "+test=reset_reg_auto"
 )
 period_ns=${PERIOD_NS:-12.5}
 sram_x=0

@@ -8,7 +8,7 @@ module xpic_tx_tb;
 
   localparam real REG_PERIOD = 40.0;
   localparam real REG_PHASE = 3.7;
-  localparam int EDGES = 120000;
+  localparam int EDGES = 800000;
   localparam int LATENCY = 10;
   localparam int NEVER = 32'h7fffffff;
   localparam real FAR = 1.0e15;
@@ -53,6 +53,7 @@ module xpic_tx_tb;
   localparam int GEN_TABLE = 2;
   localparam int GEN_CONST = 3;
   localparam int GEN_IMPULSE = 4;
+  localparam int GEN_COUNT = 5;
 
   localparam int OBS_RANDOM = 0;
   localparam int OBS_LOOP = 1;
@@ -129,12 +130,19 @@ module xpic_tx_tb;
     end
   end
 
-  // Start clk_reg off the clk_dsp grid so that edge distances vary.
+  // Start clk_reg off the clk_dsp grid so that edge distances vary. A test can stretch one
+  // low phase by reg_slip to move every later clk_reg edge against clk_dsp.
+  real reg_slip = 0.0;
+
   initial begin
     #(REG_PHASE);
     forever begin
       clk_reg = ~clk_reg;
       #(REG_PERIOD / 2.0);
+      if (!clk_reg && reg_slip > 0.0) begin
+        #(reg_slip);
+        reg_slip = 0.0;
+      end
     end
   end
 
@@ -236,6 +244,8 @@ module xpic_tx_tb;
   // Register port
 
   int access_req_cycle;
+  int access_take_cycle;
+  real access_take_time;
   int access_ack_cycle;
   real access_ack_time;
   bit access_done;
@@ -249,6 +259,7 @@ module xpic_tx_tb;
   logic [31:0] port_wdata;
   logic [31:0] port_rdata;
   int port_wait;
+  real port_aim = 0.0;
 
   // Engine and register state that the bench follows
 
@@ -848,6 +859,12 @@ module xpic_tx_tb;
           wh = e == impulse_edge ? impulse_word : '0;
           wv = '0;
         end
+        // Count the edges, so that a capture word names the edge of its sample
+        GEN_COUNT: begin
+          valid = 1'b1;
+          wh = ~24'(e);
+          wv = 24'(e);
+        end
         default: ;
       endcase
 
@@ -1001,6 +1018,45 @@ module xpic_tx_tb;
         @(posedge clk_reg);
       release_reg_reset();
     endtask
+
+    // clk_dsp reset pulse of low_cycles periods from time fall, at any phase of either clock
+    task automatic dsp_reset_at(real fall, int low_cycles);
+      real rise;
+      rise = fall + low_cycles * dsp_period;
+      #(fall - $realtime);
+      rst_dsp_n = 1'b0;
+      zero_from = cycle + 2;
+      next_first = NEVER;
+      epoch_reset_done = 1'b0;
+      port_ready_time = FAR;
+      dsp_release_time = FAR;
+      @(posedge clk_dsp);
+      @(posedge clk_dsp);
+      dsp_in_reset = 1'b1;
+      dsp_reset_time = $realtime;
+
+      #(rise - $realtime);
+      rst_dsp_n = 1'b1;
+      next_first = cycle + 3;
+      @(posedge clk_dsp);
+      @(posedge clk_dsp);
+      dsp_in_reset = 1'b0;
+      dsp_release_time = $realtime;
+      if (reg_in_reset)
+        port_ready_time = FAR;
+      else
+        port_ready_time = $realtime;
+    endtask
+
+    // Time of the rising clk_dsp edge from which cycle reads c
+    function automatic real dsp_rise(int c);
+      return dsp_period / 2.0 + (c - 1) * dsp_period;
+    endfunction
+
+    // Have the next request sampled by a clk_reg edge phase ns after that clk_dsp edge.
+    function automatic void aim_request(int c, real phase);
+      port_aim = dsp_rise(c) + phase;
+    endfunction
 
     // Register accesses
     task automatic reg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
@@ -3336,6 +3392,357 @@ module xpic_tx_tb;
       test_reset_at_pass_end();
     endtask
 
+    // Outcomes of an abort sweep, one letter per offset: S stopped, C completed, X neither
+    function automatic void sweep_verdict(string what, int from, string outcomes);
+      note($sformatf("aborts across %s, offsets %0d to %0d: %s", what, from, from + outcomes.len() - 1, outcomes));
+      if (outcomes.len() == 0 || outcomes.substr(0, 0) != "S" || outcomes.substr(outcomes.len() - 1, outcomes.len() - 1) != "C")
+        fail($sformatf("bench: the aborts across %s did not run from a stopped to a completed outcome", what));
+    endfunction
+
+    // Sample the trigger and every abort at one phase of clk_dsp, so that each step moves the
+    // abort by exactly one cycle against the capture end.
+    task automatic abort_capture_end(real phase);
+      logic [31:0] s;
+      string outcomes;
+      int first;
+
+      note("abort swept across the end of a capture with FB_DELAY 0");
+      set_fb_delay(0);
+      outcomes = "";
+      for (int offset = -44; offset <= 12; offset++) begin
+        clear_status();
+        settle();
+        first = cycle + 24;
+        aim_request(first, phase);
+        trigger(0);
+        aim_request(first + WORDS + offset, phase);
+        reg_write(COMMAND, CMD_ABORT);
+        read_status(s);
+        if (s === (CAPTURE_DONE | CAPTURE_VALID)) begin
+          outcomes = {outcomes, "C"};
+        end else if (s === 32'h0) begin
+          outcomes = {outcomes, "S"};
+        end else begin
+          outcomes = {outcomes, "X"};
+          fail($sformatf("STATUS %s after an abort aimed %0d edges from the capture end, expected %s (completed) or %s (stopped)",
+                         hex(s), offset, hex(CAPTURE_DONE | CAPTURE_VALID), hex(32'h0)));
+        end
+      end
+      sweep_verdict("the capture end", -44, outcomes);
+      clear_status();
+    endtask
+
+    // Valid capture with dpd_enable at 1, and the stream kept off the entries that a table pass updates
+    task automatic capture_for_pass(bit table_kind, output xpic_tables start_tables);
+      allow_h = entries(8, 15);
+      allow_v = entries(8, 15);
+      wait_dsp(16);
+      clear_status();
+      trigger(12);
+      finish_capture(1'b1, "capture before the pass");
+      if (table_kind) begin
+        xpic_tables::reached(capture, taps, reached_h, reached_v);
+        allow_h = entries(0, 15) & ~reached_h;
+        allow_v = entries(0, 15) & ~reached_v;
+      end else begin
+        allow_h = entries(0, 15);
+        allow_v = entries(0, 15);
+      end
+      wait_dsp(16);
+      start_tables = new();
+      start_tables.copy_from(base_tables);
+    endtask
+
+    // Measure the pass on a complete run, then start every pass and abort at one phase of
+    // clk_dsp, stepping the abort one cycle at a time across the pass end.
+    task automatic abort_pass_end(bit table_kind, real phase);
+      xpic_tables start_tables;
+      logic [31:0] s;
+      logic [31:0] count;
+      logic [31:0] busy;
+      logic [31:0] expected;
+      string what;
+      string outcomes;
+      int first;
+      int length;
+      int last_busy;
+      int slots;
+      bit runs;
+      bit completed;
+
+      what = $sformatf("%s pass", kind_name(table_kind));
+      slots = WORDS * (taps + 1);
+      note($sformatf("length of a %s", what));
+      capture_for_pass(table_kind, start_tables);
+      first = cycle + 24;
+      aim_request(first, phase);
+      start_pass(table_kind, runs);
+      finish_pass($sformatf("%s before the sweep", what));
+      length = busy_cycles;
+
+      note($sformatf("abort swept across the end of a %s of %0d cycles", what, length));
+      outcomes = "";
+      for (int offset = -44; offset <= 12; offset++) begin
+        capture_for_pass(table_kind, start_tables);
+        last_busy = busy_cycles;
+        first = cycle + 24;
+        aim_request(first, phase);
+        start_pass(table_kind, runs);
+        if (!runs) begin
+          fail($sformatf("bench: the %s before an abort was refused", what));
+          return;
+        end
+        aim_request(first + length + offset, phase);
+        reg_write(COMMAND, CMD_ABORT);
+        read_status(s);
+        reg_read(PASS_COUNT, count);
+        reg_read(BUSY_CYCLES, busy);
+
+        // Judge the registers by the order that pass_done gives
+        completed = s[9];
+        expected = CAPTURE_DONE | CAPTURE_DPD | (table_kind ? PASS_KIND : 32'h0);
+        if (completed)
+          expected |= PASS_DONE | CAPTURE_VALID;
+        outcomes = {outcomes, s !== expected ? "X" : completed ? "C" : "S"};
+        if (s !== expected)
+          fail($sformatf("STATUS %s after an abort aimed %0d edges from the end of a %s, expected %s (completed) or %s (stopped)",
+                         hex(s), offset, what, hex(expected | PASS_DONE | CAPTURE_VALID),
+                         hex(expected & ~(PASS_DONE | CAPTURE_VALID))));
+        if (completed) begin
+          pass_count++;
+          if (count != 32'(pass_count))
+            fail($sformatf("PASS_COUNT %0d after a %s that completed before an abort, expected %0d", count, what, pass_count));
+          if (busy < slots || busy > slots + 16)
+            fail($sformatf("BUSY_CYCLES %0d after a %s that completed before an abort, expected %0d plus at most 16",
+                           busy, what, slots));
+          busy_cycles = busy;
+          if (table_kind) begin
+            check_tables(predicted, reached_h, reached_v, "table pass that completed before an abort");
+            base_tables.copy_from(predicted);
+          end else begin
+            acknowledge_changes(1'b1);
+            taps_model.pass(capture, mu_taps);
+            check_taps("taps of a tap pass that completed before an abort");
+          end
+        end else begin
+          if (count != 32'(pass_count))
+            fail($sformatf("PASS_COUNT %0d after a %s stopped by an abort, expected %0d", count, what, pass_count));
+          if (busy != 32'(last_busy))
+            fail($sformatf("BUSY_CYCLES %0d after a %s stopped by an abort, expected %0d", busy, what, last_busy));
+          if (table_kind) begin
+            check_partial_pass(start_tables, "table pass stopped by an abort");
+          end else begin
+            withdraw_coefs();
+            taps_model.abort();
+            check_taps("taps after a tap pass stopped by an abort");
+          end
+          capture.valid = 1'b0;
+        end
+      end
+      sweep_verdict($sformatf("the end of a %s", what), -44, outcomes);
+      clear_status();
+    endtask
+
+    // Aborts across the last cycle of a capture, a tap pass and a table pass
+    task automatic test_abort_end();
+      gen_mode = GEN_FREE;
+      gap_percent = 5;
+      obs_mode = OBS_RANDOM;
+      abort_capture_end(5.37);
+
+      load_tables(0, 15, 120);
+      set_small_taps();
+      set_mu(6, 6);
+      obs_mode = OBS_LOOP;
+      obs_extra = 2;
+      allow_h = entries(8, 15);
+      allow_v = entries(8, 15);
+      gen_mode = GEN_TABLE;
+      gap_percent = 0;
+      wait_dsp(16);
+      write_control(1'b1, 1'b0);
+      abort_pass_end(1'b0, 9.83);
+      abort_pass_end(1'b1, 2.21);
+      allow_h = entries(0, 15);
+      allow_v = entries(0, 15);
+      drain_table();
+      write_control(1'b0, 1'b0);
+    endtask
+
+    // Trigger whose request rises from 90 ns before to 30 ns after rst_dsp_n falls, for
+    // resets of three to five cycles and four phases between the clocks
+    task automatic test_reset_dsp_access();
+      real phases[4];
+      logic [31:0] v;
+      logic [31:0] s;
+      real raise;
+      real lead;
+      int follow_end;
+      int ran_count;
+      bit ran;
+      bit ended;
+
+      phases = '{1.37, 4.49, 7.61, 10.73};
+      gen_mode = GEN_FREE;
+      gap_percent = 5;
+      obs_mode = OBS_RANDOM;
+      clear_status();
+      expect_status(32'hffff_ffff, 32'h0, "STATUS before the sweep");
+      expect_read(CONTROL, 32'h0, "CONTROL before the sweep");
+
+      foreach (phases[p])
+        for (int low = 3; low <= 5; low++) begin
+          note($sformatf("clk_reg edges %0.2f ns after clk_dsp edges, rst_dsp_n low for %0d cycles", phases[p], low));
+          ran_count = 0;
+          for (int step = 0; step <= 24; step++) begin
+            lead = 90.0 - 5.0 * step;
+            aim_request(cycle + 16, phases[p]);
+            raise = port_aim - REG_PERIOD / 2.0;
+            fork
+              reg_write(COMMAND, CMD_TRIGGER);
+              dsp_reset_at(raise + lead, low);
+            join
+            forget_dsp_state();
+
+            // First access after the release
+            read_status(v);
+            if (v !== 32'h1 && v !== 32'h0)
+              fail($sformatf("STATUS %s after a trigger raised %0.1f ns before rst_dsp_n fell (%0d cycles low), expected %s or %s",
+                             hex(v), lead, low, hex(32'h1), hex(32'h0)));
+            else if (v === 32'h0 && access_take_time > dsp_reset_time)
+              fail($sformatf("trigger taken at %0.2f ns, in the clk_dsp reset from %0.2f ns, started no capture",
+                             access_take_time, dsp_reset_time));
+            if ((v & STICKY) != 0)
+              reg_write(STATUS, v & STICKY);
+
+            // Follow the engine past the end of the capture, which must be the only one
+            ran = v[0];
+            ran_count += ran;
+            ended = 1'b0;
+            follow_end = cycle + WORDS + 120;
+            while (cycle < follow_end) begin
+              read_status(s);
+              if ((s & DROPPED) != 0) begin
+                fail($sformatf("STATUS %s with dropped set after a trigger across a clk_dsp reset", hex(s)));
+                break;
+              end
+              if ((s[0] || s[8]) && (!ran || ended)) begin
+                fail($sformatf("STATUS %s shows a second capture after a trigger across a clk_dsp reset (first read %s)",
+                               hex(s), hex(v)));
+                break;
+              end
+              if (s[8]) begin
+                if (s !== (CAPTURE_DONE | CAPTURE_VALID))
+                  fail($sformatf("STATUS %s at the end of the capture after the release, expected %s",
+                                 hex(s), hex(CAPTURE_DONE | CAPTURE_VALID)));
+                ended = 1'b1;
+                reg_write(STATUS, CAPTURE_DONE);
+              end
+            end
+            if (ran && !ended)
+              fail("the capture started after a clk_dsp reset did not end");
+            clear_status();
+          end
+          note($sformatf("%0d of 25 triggers ran a capture after the release", ran_count));
+        end
+    endtask
+
+    // Capture read held through a clk_reg reset in auto mode, with the observation receiver
+    // silent, so that every pass is refused and captures follow each other at once
+    task automatic test_reset_reg_auto();
+      real phases[6];
+      logic [31:0] v;
+      logic [11:0] addr;
+      real fall_after;
+      real bound;
+      real waited;
+      int from;
+      int low;
+      int found;
+      int start;
+
+      phases = '{0.93, 3.17, 5.41, 7.65, 9.89, 11.13};
+      gen_mode = GEN_COUNT;
+      obs_gap_from = 0;
+      obs_gap_to = NEVER;
+      set_fb_delay(8);
+      wait_dsp(16);
+      note("auto mode with obs_valid low");
+      write_control(1'b0, 1'b1);
+      bound = 16 * REG_PERIOD + (AT_ONCE + WORDS + fb_delay + AT_ONCE) * dsp_period;
+
+      foreach (phases[round]) begin
+        addr = CAPTURES + 12'(round % 3 == 2 ? 12'h6a9 : 12'h2a9);
+        low = 3 + round % 3;
+        fall_after = 100.0 + 40.0 * round;
+
+        // Wait out the running capture, so that the next one starts just after this read
+        reg_read(CAPTURES, v, WORDS + fb_delay + AT_ONCE);
+        from = access_ack_cycle;
+        wait_dsp(120);
+
+        note($sformatf("read of %03x at clk_reg edges %0.2f ns after clk_dsp edges, rst_reg_n low for %0d cycles from about %0.0f ns after the clk_dsp domain took it",
+                       addr, phases[round], low, fall_after));
+        aim_request(cycle + 16, phases[round]);
+        fork
+          reg_read(addr, v, 2 * (WORDS + fb_delay) + 4 * AT_ONCE);
+
+          // The clk_dsp domain takes a read about one clk_reg cycle and two clk_dsp cycles
+          // after the edge that samples reg_req.
+          begin
+            wait (reg_req);
+            @(posedge clk_reg);
+            #(REG_PERIOD + 2.0 * dsp_period + fall_after);
+            pulse_reg_reset(low, 1'b0);
+          end
+        join
+
+        // Bound from the edge that took the first read
+        waited = access_ack_time - access_take_time;
+        if (!access_done) begin
+          fail($sformatf("the read of %03x held through a clk_reg reset was never acknowledged", addr));
+        end else if (waited > bound + 0.01) begin
+          fail($sformatf("read of %03x repeated after a clk_reg reset acknowledged %0.2f us after the first one was taken, expected at most %0.2f us",
+                         addr, waited / 1000.0, bound / 1000.0));
+        end else begin
+          note($sformatf("read acknowledged %0.2f us after the first one was taken, within %0.2f us",
+                         waited / 1000.0, bound / 1000.0));
+        end
+
+        // Word of the capture that ran when the first read was taken
+        if (addr[10:9] == 2'd3) begin
+          if (v !== 32'h0)
+            fail($sformatf("feedback word %03x reads %s with obs_valid low", addr, hex(v)));
+        end else if (access_done) begin
+          found = 0;
+          start = 0;
+          for (int e = from - WORDS; e <= cycle; e++)
+            if (stream.x_valid[e] && stream.x_v[e] == v[23:0]) begin
+              found++;
+              start = e - int'(addr[8:0]);
+            end
+          if (found != 1 || v[31:24] != 0)
+            fail($sformatf("read of %03x gave %s, which matches %0d modulator samples", addr, hex(v), found));
+          else if (start > access_take_cycle || start + WORDS + fb_delay < access_take_cycle)
+            fail($sformatf("read of %03x taken at edge %0d returned the word of a capture that started at edge %0d",
+                           addr, access_take_cycle, start));
+          else
+            note($sformatf("the read returned the word of the capture from edge %0d, which ran when it was taken at edge %0d",
+                           start, access_take_cycle));
+        end
+        expect_status(PASS_BUSY | PASS_DONE | DROPPED | ACCESS_ERROR, 32'h0, "STATUS in auto mode with every pass refused");
+        clear_status();
+      end
+
+      write_control(1'b0, 1'b0);
+      wait_auto_idle();
+      expect_read(PASS_COUNT, 0, "PASS_COUNT with every pass refused");
+      clear_status();
+      obs_gap_from = NEVER;
+      obs_gap_to = NEVER;
+      gen_mode = GEN_FREE;
+    endtask
+
   endclass
 
   xpic_bench bench = new();
@@ -3369,6 +3776,7 @@ module xpic_tx_tb;
   always begin
     real start;
     real limit;
+    real aim;
     wait (port_go);
     access_done = 1'b0;
     port_rdata = '0;
@@ -3379,6 +3787,22 @@ module xpic_tx_tb;
     // Raise a new request only once reg_ack is low
     for (int i = 0; i < AT_ONCE && reg_ack === 1'b1; i++)
       @(negedge clk_reg);
+
+    // Stretch one low phase of clk_reg so that an aimed request rises half a cycle before
+    // the aimed edge, which samples it.
+    aim = port_aim;
+    port_aim = 0.0;
+    if (aim > 0.0) begin
+      while (aim - $realtime >= 2.5 * REG_PERIOD)
+        @(negedge clk_reg);
+      if (aim - $realtime < 1.5 * REG_PERIOD) begin
+        bench.fail($sformatf("bench: request aimed at %0.2f ns, too close to raise", aim));
+      end else begin
+        reg_slip = aim - $realtime - 1.5 * REG_PERIOD;
+        @(negedge clk_reg);
+      end
+    end
+
     reg_we = port_we;
     reg_addr = port_addr;
     reg_wdata = port_wdata;
@@ -3386,6 +3810,10 @@ module xpic_tx_tb;
     access_req_cycle = cycle;
     @(posedge clk_reg);
     start = $realtime;
+    access_take_time = start;
+    access_take_cycle = cycle;
+    if (aim > 0.0 && (start < aim - 0.01 || start > aim + 0.01))
+      bench.fail($sformatf("bench: request aimed at %0.2f ns was sampled at %0.2f ns", aim, start));
     limit = AT_ONCE * REG_PERIOD + port_wait * dsp_period + 0.01;
     forever begin
       @(negedge clk_reg);
@@ -3453,6 +3881,9 @@ module xpic_tx_tb;
       "auto_traffic": bench.test_auto_traffic();
       "engine_reset": bench.test_engine_reset();
       "reset_at_pass_end": bench.test_reset_at_pass_end();
+      "abort_end": bench.test_abort_end();
+      "reset_dsp_access": bench.test_reset_dsp_access();
+      "reset_reg_auto": bench.test_reset_reg_auto();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.wait_dsp(20);
