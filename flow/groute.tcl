@@ -133,21 +133,6 @@ proc repair_round {round} {
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   lappend lines [repair_round $round]
 }
-
-# Put diodes on the global routes before detailed routing, with a margin of 30% on each
-# ratio, because each round of repair after the detailed route takes as long as a route
-# (run 22: 768 nets over their ratio after the detailed route, 221 after a round of 20 passes).
-# Its reroutes run without congestion iterations, which took minutes each in run 07.
-step "repair_antennas on global routes"
-set diodes_before [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }] *diode*]]
-grt::set_congestion_iterations 0
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-global_connect
-check_placement -verbose
-set diodes [expr {[llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }] *diode*]] - $diodes_before}]
-estimate_parasitics -global_routing
-lappend lines [format "grouted antenna repair: %d diodes on global routes" $diodes]
-
 lappend lines {*}[report_grouted after]
 lappend lines [clock_report after]
 
