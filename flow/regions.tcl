@@ -246,7 +246,10 @@ proc partition_members {block members} {
     puts $out [join $fixed "\n"]
     close $out
     # TritonPart holds the share only loosely, so each seed's cut is kept only within
-    # partition_tolerance of the share, and the least cut of those is taken
+    # partition_tolerance below the share, and the least cut of those is taken. The share is
+    # a ceiling, because repair and legalization add more density to the region: run 23's
+    # first placement took 10.3% for north_channel, 71.1% of its rows at global placement and
+    # 73.5% after repair, against the plan's 66%.
     set best {}
     for {set seed 1} {$seed <= $::partition_seeds} {incr seed} {
       file delete -force $work/$name.hgr.part.2
@@ -267,11 +270,11 @@ proc partition_members {block members} {
         if {[llength [lsort -unique [lmap vertex $edge { lindex $parts [expr {$vertex - 1}] }]]] > 1} { incr cut }
       }
       set fraction [expr {double($area) / $total}]
-      set kept [expr {abs($fraction - $share) <= $::partition_tolerance}]
+      set kept [expr {$fraction <= $share && $fraction >= $share - $::partition_tolerance}]
       puts [format "partition %s seed %d: %.1f%% of the free cell area, %d nets cut%s" $name $seed [expr {100 * $fraction}] $cut [expr {$kept ? "" : ", outside the share"}]]
       if {$kept && ($best eq {} || $cut < [lindex $best 0])} { set best [list $cut $seed $parts $area] }
     }
-    if {$best eq {}} { error "partition of $name: no seed of $::partition_seeds came within $::partition_tolerance of the share $share" }
+    if {$best eq {}} { error "partition of $name: no seed of $::partition_seeds came within $::partition_tolerance below the share $share" }
     lassign $best cut seed parts area
     set out [open $work/$name.part w]
     puts $out [join $parts "\n"]
