@@ -93,8 +93,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$ma
 # Repair antennas with a diode only where a violation remains, and route the changed nets again:
 # in the first round with diodes in free sites beside the gates (place_diodes), later with
 # repair_antennas for what is left.
-# Diodes put in before routing made the route worse (run 10), and on run 23's global routes
-# repair_antennas put in 8,058 of them and took setup to -10.0 ns. Each round has a session of
+# Diodes put in before routing made the route worse (run 10), and on run 23's first global
+# routes repair_antennas put in 8,058 of them for 531 nets. Each round has a session of
 # its own, where the router's first call goes on from the wires it reads: in run 22 the call
 # that followed antenna repair in the session of the route before it began at 52,499 markers
 # after its first pass, against 3 before the repair, and took as long a pass as a route from

@@ -1,0 +1,105 @@
+Run 23: the mended RTL laid out again
+====================================
+
+Three races of the RTL broke the interface specification, and the flow extracted its own
+parasitics with every via at 0 ohm. This run mends them, adds the testbench runs that show
+them, and lays the base revision out again from synthesis in main's build at ten threads.
+
+RTL
+---
+
+Each fault, its cause and its mend (commit 692f84f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause
+     - mend
+   * - an abort performed in the last cycle of a capture or pass completed it and still
+       cleared ``capture_valid``
+     - ``xpic_regs`` decided the abort from the running state of one cycle and registered
+       it, so the capture control and the engine acted one edge later, on an idle unit
+     - ``capture_abort`` and ``pass_abort`` come from the decision of the same cycle
+   * - a trigger that met a ``clk_dsp`` reset of three to five cycles ran twice after the
+       release and set ``dropped``
+     - the bridge's front end dropped its request level when it saw the ``clk_dsp`` domain
+       stopped, after the domain had already performed the level on release, and raised it
+       again; a reset shorter than the front end's synchronizer could see left the level
+       up, and one taken during the reset was performed as well
+     - the level stays up across a ``clk_dsp`` reset, which performs it exactly once after
+       the release
+   * - an auto capture started while a capture read waited behind an access that a
+       ``clk_reg`` reset had withdrawn, so the read waited for the whole next capture
+     - ``sequence_quiet`` saw the register bank's access state only, not a request waiting
+       in the bridge
+     - the bridge gives ``acc_wait`` for such a request and for one in its start cycle, and
+       the sequencer starts nothing while it is high
+
+The testbench gained three runs (commit f4d44fc), written from the interface specification
+apart from the mends: ``abort_end`` (the abort swept cycle by cycle from 44 cycles before to
+12 after the end of a capture, a tap pass and a table pass), ``reset_dsp_access`` (a trigger
+raised from 90 ns before to 30 ns after ``rst_dsp_n`` falls, reset low for 3, 4 and 5
+cycles, four phases of the two clocks) and ``reset_reg_auto`` (a capture read met by a
+``clk_reg`` reset in auto mode with every pass refused, six phases). On the RTL before the
+mend each fails at one, two and three taps and on the ECO revision's patched sources, with
+these first errors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first error before the mend
+   * - ``abort_end``
+     - STATUS 0x00000100 after an abort aimed 2 edges from the capture end, expected
+       0x00000108 (completed) or 0x00000000 (stopped)
+   * - ``reset_dsp_access``
+     - STATUS 0x00000401 after a trigger raised 90.0 ns before rst_dsp_n fell (3 cycles
+       low), expected 0x00000001 or 0x00000000
+   * - ``reset_reg_auto``
+     - read of aa9 repeated after a clk_reg reset acknowledged 11.40 us after the first
+       one was taken, expected at most 7.34 us
+
+After the mend every run of ``scripts/run_bench.sh`` passes at one, two and three taps, with
+the SRAM models that return unknown data on a collision, and on the patched sources of the
+ECO revision at one, two and three taps (``make eco-bench-taps``). The auto run's
+``dpd_enable`` sweep takes eight steps where it took four, because a write in its start
+cycle now holds the pass start one more cycle. Sign-off's bench list in ``design.json`` is
+unchanged, so sign-off's bench, gate-level, coverage and mutant checks do not run the three
+new runs; CI runs them through ``make bench-taps``.
+
+Flow
+----
+
+* ``set_via_resistances`` (``flow/common.tcl``) sets the kit's typical resistances of mcon,
+  via, via2, via3 and via4 before every extraction of the flow, as the hand-off views did
+  alone (commit 1526cf7).
+* A listed own check is open only when it printed its end line and failed on listed items
+  alone at figures no worse than those in ``signoff/pending`` (``scripts/judge_own_check.tcl``,
+  commit e52f928).
+* The ECO stage and its timing repair each run the router once in their session, through
+  ``detailed_route_again`` (commit cf4712f).
+* A partition region's share is now a ceiling (commit 149bad1), and the global placement
+  depends on ``flow/units.tcl`` and ``flow/regions.tcl``, which were missing from its inputs.
+
+First placement on the mended RTL
+---------------------------------
+
+The first pass from synthesis (commit 1526cf7's flow) kept the 10.3% cut of TritonPart for
+``north_channel``, within the old tolerance of the 10% share. The region then held 71.1% of
+its rows at global placement and 73.5% after repair (plan: 66%; run 21's exit2: 62.5% and
+66.2%). The global route before repair overflowed in 1,031 cells and after the repair round
+in 1,212 (exit2: 394 and 542). After the repair round, nets round ``u_lms.g_pol[0]`` near
+(745, 1120) um had guides of about 3 mm for cells 150 um apart (``_05355_``, ``_05095_``,
+``_29120_``), and setup on global routes was -24.584 ns, through a 13.7 ns slew at
+``_42567_/A`` on ``u_lms.u_im[0][8]``'s paths. Its route was stopped in the first pass.
+
+Two earlier passes in that placement put diodes on the global routes with
+``repair_antennas``, to spare the antenna rounds after the detailed route. After the repair
+round, five passes at a 30% margin put in 8,058 diodes (3,610 in the first pass, for 531
+nets), and setup on global routes was -10.008 ns on ``u_lms.u_im[0][8]``'s paths, with a
+7.8 ns slew. The pass without diodes above shows that those paths come from the detours, not
+from the diodes, although the commit that took the diodes out (642eb38) gave them as its
+reason; the count of diodes alone, a sixth of the cells, keeps them out. Before the repair
+round, a 10% margin met 1,030 violations on the unbuffered nets and put 2,740 diodes in the
+first pass, and the repair round then stopped with EST-0104.
