@@ -4,14 +4,17 @@ Integration guide
 ``xpic_tx`` is the transmit datapath of a dual-polarization microwave backhaul modem. It
 sits between the modulator and the DAC interface, with the observation receiver as its
 third neighbour, and is delivered as a hard block in sky130hd. Its die is 2103.58 x
-1414.40 um, fixed at RTL freeze, and holds eight SRAM macros of the kit and 44,514
-standard cells after synthesis (runs 11 to 18). The block has its own clock tree, scan chains
+1414.40 um, fixed at RTL freeze, and holds eight SRAM macros of the kit and 44,190
+standard cells after synthesis (run 23). The block has its own clock tree, scan chains
 and power grid. Its signals use met1 to met4, and its met5 straps belong to the chip
 grid. What the ports and registers do is given in the interface specification, and the
 design plan derives the floorplan, clocking and budgets.
 
 The block is not signed off yet. Every open item stands in ``signoff/pending`` with its
-figure and the run that measured it. You can use the views for floorplanning, timing
+figure and the run that measured it. The RTL changed at commit 692f84f to mend three races
+of its control, which no port, register or pin position changes. The views and figures of
+release 1.1 below come from run 18, laid out before that change; the layout of the mended
+RTL (run 23) has not yet reached hand-off. You can use the views for floorplanning, timing
 budgets and grid planning now. Take the GDS for tape-out only from a revision that passes
 sign-off.
 
