@@ -486,12 +486,18 @@ dict for {clock bits} $scan_chain_clocks {
     set distance [expr {[llength $last_place] ? [reach $last_place $port] : 0.0}]
     set own_nearest [expr {[llength $own] ? [lindex $own 0] : 0.0}]
     set clock_nearest [expr {[llength $all] >= [llength $bits] ? [lindex $all [llength $bits]-1] : 0.0}]
-    set ok [expr {$ok && [llength $own] && $distance <= $own_nearest + $scan_end_tolerance &&
-      $distance <= $clock_nearest + $scan_end_tolerance}]
-    if {$ok} { incr chains }
-    verdict "chain $bit" $ok [format "%d flops on %s, last %s %.0f um from scan_out\[%d\] (nearest of the chain %.0f um, %d nearest on %s within %.0f um), %s" \
-      $length $clocks $last $distance $bit $own_nearest [llength $bits] $clock $clock_nearest \
+    set whole [expr {$ok && [llength $own] && $ended ne {}}]
+    if {$whole} { incr chains }
+    set reach_limit [expr {min($own_nearest, $clock_nearest) + $scan_end_tolerance}]
+    set detail [format "%d flops on %s, last %s (nearest of the chain %.0f um, %d nearest on %s within %.0f um), %s" \
+      $length $clocks $last $own_nearest [llength $bits] $clock $clock_nearest \
       [expr {$ended eq {} ? {not reaching scan_out} : "out on $ended"}]]
+    # Give the distance as a figure only on a whole chain, so that a broken one is never open
+    if {$whole} {
+      verdict "chain $bit" [expr {$distance <= $reach_limit}] [format "%.0f um against at most %.0f um, from scan_out\[%d\], %s" $distance $reach_limit $bit $detail]
+    } else {
+      verdict "chain $bit" 0 [format "broken, last %.0f um from scan_out\[%d\], %s" $distance $bit $detail]
+    }
   }
 }
 set unchained [llength [lsearch -all [dict values $scan_flops] 0]]

@@ -148,7 +148,7 @@ else
 fi
 
 # Move the last flop of chain 6 far from its scan_out, in memory
-expect_failure scan_far_end "FAIL chain 6: .* from scan_out\[6\] \(nearest of the chain" \
+expect_failure scan_far_end "FAIL chain 6: [0-9]+ um against at most [0-9]+ um, from scan_out\[6\], .* \(nearest of the chain" \
   env BUILD_DIR="$run" FLOORPLAN_AMEND=tests/cases/scan_far_end.tcl \
   openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
