@@ -103,3 +103,51 @@ from the diodes, although the commit that took the diodes out (642eb38) gave the
 reason; the count of diodes alone, a sixth of the cells, keeps them out. Before the repair
 round, a 10% margin met 1,030 violations on the unbuffered nets and put 2,740 diodes in the
 first pass, and the repair round then stopped with EST-0104.
+
+Placement with the share as a ceiling
+-------------------------------------
+
+From global placement again (commit 149bad1), at ten threads. TritonPart's cuts of
+``north_channel`` were the same, and seed 5 (9.1%, 253 nets cut) was taken over seed 1
+(10.3%, 244); ``south_channel`` took seed 1 (9.1%, 211 nets cut). The placed database is the
+same at four threads (CI's) and at ten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - north_channel at 10.3%
+     - north_channel at 9.1%
+     - run 21, exit2
+   * - north_channel rows at global placement, after repair
+     - 71.1%, 73.5%
+     - 63.3%, 66.6%
+     - 62.5%, 66.2%
+   * - global route overflow before repair, after
+     - 1,031, 1,212
+     - 504, 806
+     - 394, 542
+   * - setup on global routes before repair, after (ns)
+     - -3.046, -24.584
+     - -3.498, -2.326
+     - -, -2.45
+   * - total negative slack after repair (ns)
+     - -814.4
+     - -204.0
+     - -276
+   * - clk_dsp skew on global routes after repair (ns)
+     - 1.124
+     - 0.731
+     - 0.71
+   * - guide boxes over macros (nets)
+     - 61 (13)
+     - 8 (3)
+     -
+
+The floorplan check on this placement fails on six items, each listed in ``signoff/pending``
+with its figure: the north channel's rows at 66.6% against 66%, the four index
+neighbourhoods' whitespace (58.0 to 69.7% against 55%), and the end of chain 7, whose last
+flop ``u_bridge.wdata_q[28]`` was chosen at global placement and stands 93 um from
+``scan_out[7]`` after legalization, where the nearest of the chain stands at 71 um (limit 81).
+The chain items now give the distance against its limit, so that a listed chain end can be
+open while a broken chain never is.
