@@ -114,6 +114,17 @@ moved in all, `runs/r18b_eco_repair.rst`).
 The README's figures and the release stay those of run 18 until a full
 run replaces them.
 
+**Run 23, the mended RTL (`runs/r23_mended_rtl.rst`).** The RTL changed to mend three races
+(see RTL freeze below), and the testbench has a run for each (`abort_end`,
+`reset_dsp_access`, `reset_reg_auto`), which fails before the mend and passes after it at
+one, two and three taps on both revisions. The flow's own extraction now sets the kit's via
+resistances, as sign-off does. A listed own check is open only when it ran to its end and
+failed on listed items alone, at figures no worse than those in `signoff/pending`. The ECO
+stage and its timing repair run the router once a session. On the mended netlist a partition
+region's share is a ceiling: the north channel holds 66.6% of its rows after repair (66.2% in
+run 21), and the global route overflows in 806 cells after repair, with setup at -2.33 ns on
+global routes and clk_dsp skew 0.73 ns.
+
 **RTL freeze.** The RTL was frozen at commit 1a6d21f. It changed once after the freeze, at
 commit f4362b8, to make the captures single-ported, because the routing reports of runs
 09 and 10 showed the captures' read ports taking pins and tracks that the side channels
