@@ -151,3 +151,16 @@ flop ``u_bridge.wdata_q[28]`` was chosen at global placement and stands 93 um fr
 ``scan_out[7]`` after legalization, where the nearest of the chain stands at 71 um (limit 81).
 The chain items now give the distance against its limit, so that a listed chain end can be
 open while a broken chain never is.
+
+Detailed route
+--------------
+
+Stage ``routed_first`` at ten threads, from 00:13 to 00:47, one call of the router for its
+budget of 13 passes::
+
+   markers after each pass   33,711 17,292 16,292 4,074 1,106 652 329 202 137 118 56 34 7
+
+The 7 left were met1 spacing (4), met1 shorts (2) and a met2 spacing fault. Stage
+``routed_finish`` went on from those wires (00:47 to 00:51) and counted 14, 14, 14, 1, 1 and
+0, with no pin left without access point (no DRT-1231), so the route is clean. The antenna
+check then counted 793 nets over their ratio.
