@@ -24,8 +24,10 @@ flow_repaired_spef := $(flow_corners:%=$(FLOW_BUILD)/repaired_%.spef)
 flow_openroad = mkdir -p $(FLOW_BUILD)/logs && $(flow_env) $(3) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/$(1).log $(2)
 
 # Run a stage that routes on a database with wires: again while it ends with status 3, which it
-# gives after listing pins without access point (detailed_route_again in flow/common.tcl)
-flow_openroad_again = rm -f $(FLOW_BUILD)/reports/$(1)_no_access.txt; for try in 1 2 3 4; do status=0; \
+# gives after listing pins without access point (detailed_route_again in flow/common.tcl) or nets
+# whose wires the resizer could not read (flow/postroute.tcl)
+flow_openroad_again = rm -f $(FLOW_BUILD)/reports/$(1)_no_access.txt $(FLOW_BUILD)/reports/$(1)_unread_nets.txt; \
+  for try in 1 2 3 4 5 6 7 8 9 10 11 12; do status=0; \
   $(call flow_openroad,$(1),$(2),FLOW_STAGE=$(1) $(3)) || status=$$?; [ $$status -eq 3 ] || break; done; exit $$status
 
 # Inputs of each stage, whose content decides whether it runs again

@@ -30,22 +30,56 @@ foreach net [$block getNets] {
 set routed_markers [drt_markers $report_dir/route_drc.rpt]
 puts "postroute: the routed stage left $routed_markers markers"
 if {$routed_markers <= $repair_marker_limit} {
+  # The global router reads the routes of routed nets from their wires, and the resizer could
+  # not make a tree of some wires that the antenna rounds left (run 23: RSZ-0074 on net1745 of
+  # rebuffer1754, a route to 1 of its 2 pin places). Such a net is listed, the stage ends with
+  # status 3 and make runs it again; each run first takes the listed nets' wires off and
+  # routes them globally, so that the resizer reads their global routes.
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+  set unread_list $report_dir/$::env(FLOW_STAGE)_unread_nets.txt
+  set unread {}
+  if {[file exists $unread_list]} {
+    foreach name [split [string trim [exec cat $unread_list]] \n] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "postroute: no net $name in the database" }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      lappend unread $net
+    }
+    step "global_route for [llength $unread] nets without wires"
+    global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+      -congestion_report_file $report_dir/postroute_congestion_unread.rpt
+  }
+  proc repair_step {args} {
+    utl::teeStringBegin
+    set failed [catch {uplevel 1 $args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $log -> name]} {
+      error $message
+    }
+    set file [open $::unread_list a]
+    puts $file $name
+    close $file
+    puts "postroute: no tree from the wires of $name, listed in $::unread_list, the stage runs again"
+    exit 3
+  }
+
   # Repair shift hold, then slew, capacitance and fanout, setup and hold in functional mode,
   # with the global router following each edit
   step "repair"
   global_route -start_incremental
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_step repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_cells
   read_mode func $reload_routed
   report_worst_slack -max
   report_worst_slack -min
-  repair_design
-  repair_timing -setup -repair_tns 100
+  repair_step repair_design
+  repair_step repair_timing -setup -repair_tns 100
   remove_buffer_chains
-  repair_timing -setup -repair_tns 100 -skip_buffering
+  repair_step repair_timing -setup -repair_tns 100 -skip_buffering
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_step repair_timing -hold -hold_margin $hold_margin
 
   # Legalize the new and changed cells only, out of the routing-only areas
   step "legalize"
@@ -68,6 +102,7 @@ if {$routed_markers <= $repair_marker_limit} {
     set name [$net getName]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { dict set dirty $name $net }
   }
+  foreach net $unread { dict set dirty [$net getName] $net }
   puts "postroute: $changed_cells cells new or changed, [dict size $dirty] nets to route again"
   dict for {name net} $dirty {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
