@@ -164,3 +164,43 @@ The 7 left were met1 spacing (4), met1 shorts (2) and a met2 spacing fault. Stag
 ``routed_finish`` went on from those wires (00:47 to 00:51) and counted 14, 14, 14, 1, 1 and
 0, with no pin left without access point (no DRT-1231), so the route is clean. The antenna
 check then counted 793 nets over their ratio.
+
+Antenna rounds
+--------------
+
+Each round in a session of its own, at ten threads; markers after each pass of the router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - repair
+     - markers after each pass
+     - nets over their ratio after
+   * - 1 (00:51 to 01:12)
+     - 891 diodes in free sites for 982 violating pins on 707 nets, the farthest 9.8 um
+       from its gate
+     - 8,553 1,292 848 305 188 141 64 39 39 1 1 0
+     - 230 (793 before)
+   * - 2 (01:12 to 01:36)
+     - ``repair_antennas``, 1,163 diodes
+     - 6,204 1,471 1,344 665 489 403 383 324 208 180 98 44 8 8 0
+     - 66
+   * - 3 (01:36 to 01:57)
+     - ``repair_antennas``, 405 diodes
+     - 1,349 334 332 109 98 83 83 2 2 1 1 0
+     - 24
+
+So the routed stage is clean of router markers, with 24 nets still over their ratio after its
+three rounds; the repair after routing has three rounds of its own.
+
+Repair after routing
+--------------------
+
+The first run of ``postrouted`` stopped in ``repair_design`` with RSZ-0074: the global router
+reads the routes of routed nets from their wires, and the resizer could not make a tree of
+the wires of ``net1745`` (driver ``rebuffer1754/X``, 3 pins, ``found route to 1 pins,
+expected 2``). A full ``global_route`` first routes no net, since every net has wires, and
+clearing the guides changed nothing. The stage now lists such a net, ends with status 3, and
+make runs it again, which first takes the listed nets' wires off and routes them globally.
+The second run passed with that one net listed.
