@@ -204,3 +204,22 @@ expected 2``). A full ``global_route`` first routes no net, since every net has 
 clearing the guides changed nothing. The stage now lists such a net, ends with status 3, and
 make runs it again, which first takes the listed nets' wires off and routes them globally.
 The second run passed with that one net listed.
+
+Timing of the routed stage
+--------------------------
+
+The routed stage's database, extracted in a session of its own with the kit's via
+resistances (``routed_*.spef``) and timed by ``flow/timing.tcl`` (three corners loaded, worst
+over them), before any repair after routing::
+
+   routed func: worst setup slack -2.470 ns, total -187.1 ns, worst hold slack -0.025 ns
+   routed shift: worst setup slack 6.320 ns, total 0.0 ns, worst hold slack -0.025 ns
+
+``scripts/check_clock_tree.tcl`` on the same database and parasitics::
+
+   FAIL ss_100C_1v60 skew: 0.778 ns against at most 0.600 ns, from 1.704 to 2.482 ns
+   PASS tt_025C_1v80
+   PASS ff_n40C_1v95
+
+(run 22, on trial exit2's finish stage without via resistances: setup -2.822 ns, total
+-290.5 ns, hold -0.083 ns, skew 0.822 ns at ss).
