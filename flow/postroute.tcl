@@ -103,6 +103,14 @@ if {$routed_markers <= $repair_marker_limit} {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { dict set dirty $name $net }
   }
   foreach net $unread { dict set dirty [$net getName] $net }
+
+  # Take the wires off the nets that cross a new or changed cell on li1 or met1 too, because
+  # the router's passes keep them over the cell's pins (run 23: 94,546 met1 shorts after the
+  # first pass without them)
+  set changed_insts [lmap {name entry} $after {
+    expr {[dict exists $before $name] && [dict get $before $name] eq $entry ? [continue] : [$block findInst $name]}
+  }]
+  foreach net [nets_over $changed_insts] { dict set dirty [$net getName] $net }
   puts "postroute: $changed_cells cells new or changed, [dict size $dirty] nets to route again"
   dict for {name net} $dirty {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

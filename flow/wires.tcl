@@ -112,10 +112,18 @@ proc read_markers {file} {
 # Their wires would short the new cells' pins, and the router's first passes keep them.
 proc nets_over {cells} {
   set margin [dbu 0.14]
-  set boxes {}
+  # Sort the boxes into bins, since the repair after routing changes thousands of cells
+  set bin [dbu 20.0]
+  set bins {}
   foreach inst $cells {
     set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    set cell_box [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $cell_box x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend bins "$bx,$by" $cell_box
+      }
+    }
   }
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -136,11 +144,20 @@ proc nets_over {cells} {
           set layer [$shape getTechLayer]
         }
         if {[$layer getName] ni {li1 met1}} continue
-        foreach box $boxes {
-          lassign $box x0 y0 x1 y1
-          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
-            set hit 1
-            break
+        set sx0 [$shape xMin]
+        set sy0 [$shape yMin]
+        set sx1 [$shape xMax]
+        set sy1 [$shape yMax]
+        for {set bx [expr {$sx0 / $bin}]} {!$hit && $bx <= $sx1 / $bin} {incr bx} {
+          for {set by [expr {$sy0 / $bin}]} {!$hit && $by <= $sy1 / $bin} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} continue
+            foreach box [dict get $bins "$bx,$by"] {
+              lassign $box x0 y0 x1 y1
+              if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
+                set hit 1
+                break
+              }
+            }
           }
         }
       }
