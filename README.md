@@ -123,7 +123,14 @@ failed on listed items alone, at figures no worse than those in `signoff/pending
 stage and its timing repair run the router once a session. On the mended netlist a partition
 region's share is a ceiling: the north channel holds 66.6% of its rows after repair (66.2% in
 run 21), and the global route overflows in 806 cells after repair, with setup at -2.33 ns on
-global routes and clk_dsp skew 0.73 ns.
+global routes and clk_dsp skew 0.73 ns. The detailed route left 7 markers after its 13
+passes and none after six more, and three antenna rounds took the nets over their ratio from
+793 to 24 with no marker. On the routed stage's own extraction, setup at ss is -2.470 ns,
+hold -0.025 ns and clk_dsp skew 0.778 ns at ss (tt and ff pass), and the rounding ECO has too
+little room at all four indexes. The repair after routing is not through: its first run left
+the wires of other nets over the cells it changed, and the router counted 149,727 markers
+after its first pass. So run 23 has reached neither GDS nor sign-off, and neither revision
+has been signed off again on the mended RTL.
 
 **RTL freeze.** The RTL was frozen at commit 1a6d21f. It changed once after the freeze, at
 commit f4362b8, to make the captures single-ported, because the routing reports of runs
