@@ -223,3 +223,15 @@ over them), before any repair after routing::
 
 (run 22, on trial exit2's finish stage without via resistances: setup -2.822 ns, total
 -290.5 ns, hold -0.083 ns, skew 0.822 ns at ss).
+
+Its repair (02:08 to 02:11) put in 63 hold buffers in shift mode, resized 1,519 cells,
+cloned 63 and took setup from -2.47 to -0.855 ns in its first setup pass; 2,036 cells were
+new or changed, and 5,664 nets lost their wires. The incremental global route of those nets
+took nine minutes. The router's first pass (21 minutes) then counted 149,727 markers, among
+them 94,546 met1 and 29,933 met2 shorts, and its second pass 134,320 at 30%. The nets whose
+wires cross a changed cell keep those wires over its pins, so the stage now takes them off
+too (``nets_over``, as the ECO stage does, with the cells sorted into 20 um bins). That run
+was stopped and the stage started again at 02:51. The change to ``flow/wires.tcl`` made make
+start the routed stage's antenna rounds again, although they do not call ``nets_over``; that
+run was stopped at once, its input record had been renewed, and ``routed.odb`` of 01:57 was
+touched so that make kept it.
