@@ -235,3 +235,24 @@ was stopped and the stage started again at 02:51. The change to ``flow/wires.tcl
 start the routed stage's antenna rounds again, although they do not call ``nets_over``; that
 run was stopped at once, its input record had been renewed, and ``routed.odb`` of 01:57 was
 touched so that make kept it.
+
+The second run of ``postrouted`` (from 02:51) again listed ``net1745`` and ran once more. Its
+repair gave the same figures, and legalization moved the new and changed cells by 1.4 um on
+average and at most 358.2 um. ``nets_over`` found 6,394 signal nets and 161 clock nets
+crossing the 2,036 new or changed cells; the clock nets keep their wires. With those, 8,703
+nets lost their wires. Their incremental global route had not ended at 03:45, after more than
+45 minutes, when the session's work was landed, so this run has no router figures. The
+repair after routing, its antenna rounds, fill, GDS and sign-off were not reached in this run.
+
+What was not run
+----------------
+
+Neither revision went through ``make signoff`` on the mended RTL, and no hand-off views were
+written from it, so the README's table, ``runs/signoff.csv`` and the integration guide's
+timing figures stay those of run 18 (release 1.1). The ECO revision's patched sources were
+synthesized (44,462 cells, 400,874 um², against the base's 44,190) and their testbench runs and sign-off function checks
+(lock, design, bench, coverage, mutants) pass, with mutant 93 surviving as before. The ECO
+stage itself, with its single route per session, has not run.
+
+CI (``.ci/run``) on commit c69a84f in a clean clone with an empty home folder, at four threads:
+10 passed, 0 failed, the floorplan check open on its six listed items.

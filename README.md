@@ -129,8 +129,9 @@ passes and none after six more, and three antenna rounds took the nets over thei
 hold -0.025 ns and clk_dsp skew 0.778 ns at ss (tt and ff pass), and the rounding ECO has too
 little room at all four indexes. The repair after routing is not through: its first run left
 the wires of other nets over the cells it changed, and the router counted 149,727 markers
-after its first pass. So run 23 has reached neither GDS nor sign-off, and neither revision
-has been signed off again on the mended RTL.
+after its first pass; the second, which takes those wires off too (8,703 nets), had not
+ended its incremental global route after 45 minutes. So run 23 has reached neither GDS nor
+sign-off, and neither revision has been signed off again on the mended RTL.
 
 **RTL freeze.** The RTL was frozen at commit 1a6d21f. It changed once after the freeze, at
 commit f4362b8, to make the captures single-ported, because the routing reports of runs
