@@ -1,7 +1,9 @@
 # Parasitic extraction of one stage of xpic_tx
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] names.tcl]
 set stage $::env(STAGE)
 read_stage $stage
+rename_nets_apart extract
 read_corner_libs [lmap {corner lib rc} $corners { set corner }]
 
 # Extract each corner with the kit's rules of that corner and the kit's via resistances, as

@@ -1,7 +1,9 @@
 # Routed timing of xpic_tx on extracted parasitics
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] names.tcl]
 set stage $::env(STAGE)
 read_stage $stage
+rename_nets_apart timing
 read_corner_libs [lmap {corner lib rc} $corners { set corner }]
 set ::clock_tree_built 1
 
