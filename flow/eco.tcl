@@ -23,7 +23,9 @@ set fill_margin 30
 # in a marker, base nets too. Run 18's trial on run 17's route took 33 minutes for seven passes
 # to 1,850 markers (base route: 1,805), and the eighth had not ended after ten minutes, so
 # there it stops after seven.
-set base_report $base_dir/reports/route_drc.rpt
+# The base revision's last route is that of its last antenna round after the repair after
+# routing; the routed stage's report (route_drc.rpt) is from before that repair.
+set base_report $base_dir/reports/repaired_antenna_drc.rpt
 if {![file exists $base_report]} {
   puts "eco: ERROR no detailed-routing report of the base revision at $base_report"
   exit 1

@@ -47,12 +47,12 @@ flow_inputs_grouted := flow/groute.tcl flow/clock_balance.tcl $(flow_common) $(f
 flow_inputs_routed_first := flow/route.tcl $(flow_common) $(FLOW_BUILD)/grouted.odb
 flow_inputs_routed_finish := flow/route_finish.tcl $(flow_common) $(FLOW_BUILD)/routed_first.odb
 flow_inputs_routed := flow/route_antenna.tcl flow/wires.tcl $(flow_common) $(FLOW_BUILD)/routed_finish.odb
-flow_inputs_routed_spef := flow/extract.tcl $(flow_common) $(flow_kit) $(FLOW_BUILD)/routed.odb
-flow_inputs_postrouted := flow/postroute.tcl flow/wires.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/routed.odb $(flow_routed_spef)
+flow_inputs_routed_spef := flow/extract.tcl flow/names.tcl $(flow_common) $(flow_kit) $(FLOW_BUILD)/routed.odb
+flow_inputs_postrouted := flow/postroute.tcl flow/wires.tcl flow/names.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/routed.odb $(flow_routed_spef)
 flow_inputs_repaired_antenna := flow/route_antenna.tcl flow/wires.tcl $(flow_common) $(FLOW_BUILD)/postrouted.odb
 flow_inputs_repaired := flow/fill.tcl $(flow_common) $(FLOW_BUILD)/repaired_antenna.odb
-flow_inputs_repaired_spef := flow/extract.tcl $(flow_common) $(flow_kit) $(FLOW_BUILD)/repaired.odb
-flow_inputs_repaired_timing := flow/timing.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/repaired.odb $(flow_repaired_spef)
+flow_inputs_repaired_spef := flow/extract.tcl flow/names.tcl $(flow_common) $(flow_kit) $(FLOW_BUILD)/repaired.odb
+flow_inputs_repaired_timing := flow/timing.tcl flow/names.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/repaired.odb $(flow_repaired_spef)
 flow_inputs_final := flow/finish.tcl flow/stream.py $(flow_common) $(FLOW_BUILD)/kit/xpic_tx.lyt $(FLOW_BUILD)/repaired.odb
 
 .PHONY: synth floorplan place place-report cts groute route repair finish check-floorplan check-floorplan-bad flow-force
@@ -272,9 +272,9 @@ eco_env := FLOW_THREADS=$(FLOW_THREADS) BUILD_DIR=$(ECO_BUILD) BASE_BUILD_DIR=$(
 eco_patched_spef := $(flow_corners:%=$(ECO_BUILD)/patched_%.spef)
 eco_spef := $(flow_corners:%=$(ECO_BUILD)/final_%.spef)
 flow_inputs_eco := flow/eco.tcl flow/wires.tcl $(flow_common) $(FLOW_BUILD)/final.odb
-flow_inputs_eco_patched_spef := flow/extract.tcl $(flow_common) $(ECO_BUILD)/patched.odb
+flow_inputs_eco_patched_spef := flow/extract.tcl flow/names.tcl $(flow_common) $(ECO_BUILD)/patched.odb
 flow_inputs_eco_repair := flow/eco_repair.tcl flow/wires.tcl flow/stream.py $(flow_common) $(flow_sdc) $(ECO_BUILD)/patched.odb $(eco_patched_spef) $(ECO_BUILD)/kit/xpic_tx.lyt
-flow_inputs_eco_spef := flow/extract.tcl $(flow_common) $(ECO_BUILD)/final.odb
+flow_inputs_eco_spef := flow/extract.tcl flow/names.tcl $(flow_common) $(ECO_BUILD)/final.odb
 flow_inputs_eco_patched_timing := flow/eco_timing.tcl $(flow_common) $(flow_sdc) $(ECO_BUILD)/patched.odb $(eco_patched_spef) $(FLOW_BUILD)/reports/repaired_timing.txt
 flow_inputs_eco_timing := flow/eco_timing.tcl $(flow_common) $(flow_sdc) $(ECO_BUILD)/final.odb $(eco_spef) $(FLOW_BUILD)/reports/repaired_timing.txt
 

@@ -1,7 +1,10 @@
 # Repair after routing of xpic_tx
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] wires.tcl]
+source [file join [file dirname [info script]] names.tcl]
 read_stage routed
+# The routed stage's SPEF has the nets under the names that the extraction gave them
+rename_nets_apart postroute
 read_corner_libs [lmap {corner lib rc} $corners { set corner }]
 set_wire_parasitics
 set ::clock_tree_built 1
@@ -29,6 +32,14 @@ foreach net [$block getNets] {
 # because another round of passes over its markers would not end in this stage either.
 set routed_markers [drt_markers $report_dir/route_drc.rpt]
 puts "postroute: the routed stage left $routed_markers markers"
+
+# The repair mends hold, slew, capacitance and fanout, and leaves setup to the repair on
+# global routes. With setup as well, it changed 2,036 cells on run 23's route (setup -2.47 to
+# -0.86 ns), and neither way of routing that much again ended in this stage: the router's
+# first pass over 5,664 rerouted nets counted 149,727 markers with the other nets' wires kept
+# over the changed cells, and a route of every net from its guides went from 72,671 markers
+# after its first pass to 13,094 after its seventh (trial C), where the routed stage's first
+# route had 28,415 and 118.
 if {$routed_markers <= $repair_marker_limit} {
   # The global router reads the routes of routed nets from their wires, and the resizer could
   # not make a tree of some wires that the antenna rounds left (run 23: RSZ-0074 on net1745 of
@@ -64,8 +75,8 @@ if {$routed_markers <= $repair_marker_limit} {
     exit 3
   }
 
-  # Repair shift hold, then slew, capacitance and fanout, setup and hold in functional mode,
-  # with the global router following each edit
+  # Repair shift hold, then slew, capacitance and fanout, and hold in functional mode, with the
+  # global router following each edit
   step "repair"
   global_route -start_incremental
   unset_dont_use $hold_cells
@@ -75,9 +86,6 @@ if {$routed_markers <= $repair_marker_limit} {
   report_worst_slack -max
   report_worst_slack -min
   repair_step repair_design
-  repair_step repair_timing -setup -repair_tns 100
-  remove_buffer_chains
-  repair_step repair_timing -setup -repair_tns 100 -skip_buffering
   unset_dont_use $hold_cells
   repair_step repair_timing -hold -hold_margin $hold_margin
 
@@ -115,18 +123,31 @@ if {$routed_markers <= $repair_marker_limit} {
   dict for {name net} $dirty {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental -congestion_report_file $report_dir/postroute_congestion.rpt
+  global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $report_dir/postroute_congestion.rpt
 
   step "detailed_route"
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
-  set route_args [list -output_drc $report_dir/postroute_drc.rpt -verbose 1]
   split_wires
-  detailed_route_again {*}$route_args -droute_end_iter [expr {$finish_passes - 1}]
+  detailed_route_again -output_drc $report_dir/postroute_drc.rpt -verbose 1 -drc_report_iter_step 1 \
+    -droute_end_iter [expr {$finish_passes - 1}]
   set markers [drt::detailed_route_num_drvs]
   step "detailed_route: $markers markers"
 } else {
   file copy -force $report_dir/route_drc.rpt $report_dir/postroute_drc.rpt
 }
+
+# Give the routed stage's diodes names of their own: the antenna rounds after this stage name
+# their diodes as the routed stage's rounds did (antenna_diode_ROUND_N), and the first of them
+# found its first name taken (run 23, trial B)
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^antenna_diode_(.*)$} [$inst getName] -> suffix]} {
+    $inst rename routed_diode_$suffix
+    incr renamed
+  }
+}
+puts "postroute: $renamed diodes of the routed stage renamed routed_diode_ROUND_N"
 
 # Antenna repair follows in sessions of their own (flow/route_antenna.tcl), then fill
 # (flow/fill.tcl)
