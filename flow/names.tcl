@@ -4,9 +4,9 @@
 # space for both (the clock tree names a buffer and its output alike), and a SPEF reader takes
 # such a net's node NET:N for pin N of the instance and drops it (run 18: 700 nets, and the
 # repaired timing read -4.415 ns of setup where the same layout with the nets renamed reads
-# -4.667 ns). The extraction renames them in its own session before it writes SPEF, and each
-# session that reads that SPEF with the database renames them alike before it reads it; the
-# repaired database keeps the new names.
+# -4.667 ns). The extraction renames them in its own session before it writes SPEF, each
+# session that reads that SPEF with the database renames them alike before it reads it, and
+# the stage after routing writes them into its database, which every later stage keeps.
 proc rename_nets_apart {label} {
   set block [ord::get_db_block]
   set renamed 0

@@ -3,44 +3,54 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] wires.tcl]
 source [file join [file dirname [info script]] names.tcl]
 read_stage routed
-# The routed stage's SPEF has the nets under the names that the extraction gave them
-rename_nets_apart postroute
-read_corner_libs [lmap {corner lib rc} $corners { set corner }]
-set_wire_parasitics
-set ::clock_tree_built 1
-set_dont_use $repair_dont_use
 set block [ord::get_db_block]
+# Give the nets the names that the routed stage's extraction gave them, which every later stage keeps
+rename_nets_apart postroute
 
-# Read each mode's constraints alone, with the routed parasitics that the extraction session
-# wrote. Shift mode comes first, while every net has its extracted parasitics; its hold buffers
-# are then estimated in functional mode.
-set reload_routed {read_parasitics routed}
-read_mode shift $reload_routed
-
-# Each net's pins, to find what the repair touches
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
-}
-set before [placement_snapshot]
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins_before [$net getName] [net_pins $net]
-}
+# The repair is off, and the design goes to the antenna rounds and sign-off with the routed
+# stage's wires as they stand. Its timing repair works (on run 23's route, setup from -2.47 to
+# -0.86 ns with 2,036 cells changed; hold, slew, capacitance and fanout alone changed 686), but
+# no way of routing the changed nets again converged within this stage on that route:
+# - the 5,664 nets of the 2,036 cells, with the wires of other nets kept over the changed
+#   cells: 149,727 markers after the router's first pass, 94,546 of them met1 shorts;
+# - every net from its guides (trial C): 72,671, 47,462, 41,009, 23,754, 17,095, 14,368 and
+#   13,094 markers over the first seven passes, where the routed stage's first route went
+#   from 28,415 to 118;
+# - the 2,900 nets of the 686 cells and the nets that cross them, global routes with overflow
+#   allowed after 10 iterations (trial D2): 26,487 markers after the first pass and 1,820
+#   after the seventh, 954 of them shorts with the SRAMs inside their outlines, where those
+#   global routes crossed the tables;
+# - the same nets with the global router's default iterations and no overflow (trial D3):
+#   75,564 markers after the first pass.
+set repair_after_routing 0
+set routed_markers [drt_markers $report_dir/route_drc.rpt]
+puts "postroute: the routed stage left $routed_markers markers, repair after routing [expr {$repair_after_routing ? "on" : "off"}]"
 
 # Repair only a route with at most repair_marker_limit markers. One with more keeps its wires,
 # because another round of passes over its markers would not end in this stage either.
-set routed_markers [drt_markers $report_dir/route_drc.rpt]
-puts "postroute: the routed stage left $routed_markers markers"
+if {$repair_after_routing && $routed_markers <= $repair_marker_limit} {
+  read_corner_libs [lmap {corner lib rc} $corners { set corner }]
+  set_wire_parasitics
+  set ::clock_tree_built 1
+  set_dont_use $repair_dont_use
 
-# The repair mends hold, slew, capacitance and fanout, and leaves setup to the repair on
-# global routes. With setup as well, it changed 2,036 cells on run 23's route (setup -2.47 to
-# -0.86 ns), and neither way of routing that much again ended in this stage: the router's
-# first pass over 5,664 rerouted nets counted 149,727 markers with the other nets' wires kept
-# over the changed cells, and a route of every net from its guides went from 72,671 markers
-# after its first pass to 13,094 after its seventh (trial C), where the routed stage's first
-# route had 28,415 and 118.
-if {$routed_markers <= $repair_marker_limit} {
+  # Read each mode's constraints alone, with the routed parasitics that the extraction session
+  # wrote. Shift mode comes first, while every net has its extracted parasitics; its hold
+  # buffers are then estimated in functional mode.
+  set reload_routed {read_parasitics routed}
+  read_mode shift $reload_routed
+
+  # Each net's pins, to find what the repair touches
+  proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  }
+  set before [placement_snapshot]
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+
   # The global router reads the routes of routed nets from their wires, and the resizer could
   # not make a tree of some wires that the antenna rounds left (run 23: RSZ-0074 on net1745 of
   # rebuffer1754, a route to 1 of its 2 pin places). Such a net is listed, the stage ends with
@@ -123,8 +133,11 @@ if {$routed_markers <= $repair_marker_limit} {
   dict for {name net} $dirty {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion \
-    -congestion_report_file $report_dir/postroute_congestion.rpt
+  # The router's default congestion iterations, and no overflow: with overflow allowed after 10
+  # iterations, the global routes of the rerouted nets crossed the tables, and of 1,820 markers
+  # after the router's seventh pass, 954 were shorts with the SRAMs, inside their outlines
+  # (trial D2). A global route that cannot end without overflow stops the stage.
+  global_route -end_incremental -congestion_report_file $report_dir/postroute_congestion.rpt
 
   step "detailed_route"
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
