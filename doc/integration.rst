@@ -11,12 +11,10 @@ grid. What the ports and registers do is given in the interface specification, a
 design plan derives the floorplan, clocking and budgets.
 
 The block is not signed off yet. Every open item stands in ``signoff/pending`` with its
-figure and the run that measured it. The RTL changed at commit 692f84f to mend three races
-of its control, which no port, register or pin position changes. The views and figures of
-release 1.1 below come from run 18, laid out before that change; the layout of the mended
-RTL (run 23) has not yet reached hand-off. You can use the views for floorplanning, timing
-budgets and grid planning now. Take the GDS for tape-out only from a revision that passes
-sign-off.
+figure and the run that measured it. The views and figures below are those of release 1.2
+(run 23), laid out from the RTL as mended at commit 692f84f. You can use the views for
+floorplanning, timing budgets and grid planning now. Take the GDS for tape-out only from a
+revision that passes sign-off.
 
 Pins
 ----
@@ -189,14 +187,13 @@ driving every data input and a load of 20 fF on every output. Every data port is
 registered next to its edge, so the port paths inside the block are a register, its
 buffers and the wire to the pin.
 
-The timing models of run 18 (release 1.1, base revision) give the figures below, as
+The timing models of run 23 (release 1.2, base revision) give the figures below, as
 ``scripts/handoff_figures.py`` reads them from the views. They were written from the routed
-database after the detailed route's budget of 13 passes, which left 1,941 markers, with no
-repair after routing, so read them as the scale of each budget and take the models
-themselves for timing. Every arc counts from the block's clock pin and so includes the
-block's own insertion delay. A setup or hold figure is the largest value over every pin of
-the group and every entry of its tables. Clock to output is read at the first clock slew of
-each table and at a load of 20 fF.
+database with no repair after routing, so the slack that the repair on global routes left
+is in them. Every arc counts from the block's clock pin and so includes the block's own
+insertion delay. A setup or hold figure is the largest value over every pin of the group and
+every entry of its tables. Clock to output is read at the first clock slew of each table and
+at a load of 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -206,39 +203,41 @@ each table and at a load of 20 fF.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_dsp`` insertion, min to max
-     - 2.760 to 3.560
-     - 1.543 to 1.946
-     - 1.021 to 1.257
+     - 2.610 to 3.563
+     - 1.457 to 1.965
+     - 0.967 to 1.262
    * - ``clk_reg`` insertion, min to max
-     - 0.686 to 0.774
-     - 0.390 to 0.446
-     - 0.269 to 0.307
+     - 0.878 to 1.602
+     - 0.501 to 0.992
+     - 0.342 to 0.679
    * - modulator inputs, worst setup and hold
-     - -1.736, 2.894
-     - -1.035, 1.607
-     - -0.707, 1.032
+     - -0.854, 1.960
+     - -0.524, 1.107
+     - -0.327, 0.748
    * - observation inputs, worst setup and hold
-     - -2.354, 3.171
-     - -1.333, 1.749
-     - -0.875, 1.126
+     - -2.386, 2.980
+     - -1.379, 1.659
+     - -0.907, 1.072
    * - register port inputs, worst setup and hold
-     - 2.475, 0.416
-     - 1.232, 0.266
-     - 0.691, 0.194
+     - 0.462, 1.029
+     - 0.143, 0.638
+     - 0.056, 0.426
    * - DAC outputs, clock to output
-     - 4.137 to 5.076
-     - 2.227 to 2.724
-     - 1.450 to 1.743
+     - 3.871 to 4.528
+     - 2.101 to 2.436
+     - 1.360 to 1.555
    * - register port outputs, clock to output
-     - 1.773 to 2.498
-     - 0.956 to 1.320
-     - 0.636 to 0.850
+     - 2.954 to 4.841
+     - 1.529 to 2.536
+     - 0.992 to 1.564
 
-The ECO revision's models of run 18 differ from these by at most 0.010 ns.
+The ECO revision's models of run 23 differ from these by at most 0.007 ns.
 
-At ss_100C_1v60 the ``clk_dsp`` insertion in the model reaches 3.560 ns against the 3.5 ns
+At ss_100C_1v60 the ``clk_dsp`` insertion in the model reaches 3.563 ns against the 3.5 ns
 limit. The block's own clock tree check, on the sign-off parasitics of the same run, gives
-3.132 to 3.776 ns at the registers and macros, 0.644 ns of skew against the 0.6 ns allowed.
+3.004 to 3.808 ns at the registers and macros, 0.804 ns of skew against the 0.6 ns allowed.
+The ``clk_reg`` insertion spreads from 0.878 to 1.602 ns at ss, because the tree builder's
+leaves reach the bridge's flops across up to 580 um.
 
 Power
 -----
@@ -261,8 +260,8 @@ The requirements allow a static drop of 3% per rail (54 mV at 1.8 V) for the blo
 chip grid together, because their drops add. The block takes 1% (18 mV) of it, measured
 from the strap ends with ideal supplies there, and leaves 2% (36 mV) to the chip grid from
 the supply to every strap end. Run 10 measured 0.31% (5.5 mV) at 113.0 mW on the
-testbench workload, with the met4 straps of each supply 40.48 um apart, and run 18
-(release 1.1) 0.35% (6.3 mV) on ``VDD`` and 0.34% on ``VSS`` at 97.6 mW with the present
+testbench workload, with the met4 straps of each supply 40.48 um apart, and run 23
+(release 1.2) 0.33% (5.9 mV) on ``VDD`` and 0.30% on ``VSS`` at 96.7 mW with the present
 pitch of 80.96 um, near the design plan's estimate of about 0.3% (section "Power grid"). The
 share leaves about three times that for the SRAMs' real power and the finished route. The
 block's own sign-off bar is still the whole 3%, so no check holds it to the share, and you
@@ -383,33 +382,27 @@ hold ``final.odb`` and ``xpic_tx.gds`` like the base revision's::
      - result
    * - cells added
      - 200
-     - 140, all of them the rounding logic; no antenna diodes, because the stage puts none
-       in on a base route with markers (run 18)
+     - 149: 146 of the rounding logic and 3 antenna diodes beside the gates of rerouted nets
+       (run 23)
    * - cells moved
      - 500
-     - none (run 18)
+     - 7, and 18 resized by the ECO's timing repair (run 23)
    * - nets routed again
      -
-     - 566 by the stage; sign-off counts 3,363 nets with changed wires, because the router's
-       later passes also rework base nets in markers (run 18)
+     - 495 by the ECO stage and 137 by its timing repair, each in one router call that
+       ended with no marker (run 23)
    * - setup slack at ss_100C_1v60
      - 0 ns
-     - -4.72 ns, against -4.67 ns in the base revision; the paths through the new cells miss
-       by up to 3.15 ns in the stage's own timing (run 18)
+     - -2.470 ns, against -2.469 ns in the base revision; the paths through the new cells
+       end at -0.148 ns in the ECO stages' own timing (run 23)
    * - hold slack
      - 0 ns
-     - -0.016 ns at ff on one endpoint, against -0.012 ns (run 18)
+     - -0.138 ns at tt, against -0.136 ns, on scan inputs (run 23)
    * - static IR drop
      - 3%
-     - 0.35% on VDD and 0.34% on VSS, as in the base revision (run 18)
+     - 0.33% on VDD and 0.30% on VSS, as in the base revision (run 23)
 
-The ECO revision's DRC count (429) is far below the base revision's (2,373), nearly all of
-the gap met3 minimum-area faults (90 against 1,983). The ECO stage writes its database before
-it extracts parasitics, and the base flow's stage after routing writes after, which drops the
-router's patches (see the README). That reading explains the gap; no run has shown the base
-revision with its patches, so the two counts do not compare the routes. Its hand-off views of run 18 passed the same check as the base
-revision's.
+Its hand-off views of run 23 passed the same check as the base revision's.
 
 Neither revision is signed off. The ECO revision keeps every open item of the base
-revision, because it keeps the base revision's unconverged route, and ``signoff/pending``
-lists its figures under its own name.
+revision, and ``signoff/pending`` lists its figures under its own name.

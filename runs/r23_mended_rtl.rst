@@ -244,15 +244,165 @@ nets lost their wires. Their incremental global route had not ended at 03:45, af
 45 minutes, when the session's work was landed, so this run has no router figures. The
 repair after routing, its antenna rounds, fill, GDS and sign-off were not reached in this run.
 
+The routed stage's parasitics
+-----------------------------
+
+The clock tree names each of its buffers and the net that the buffer drives alike, and a
+SPEF reader takes node ``NET:N`` of such a net for pin ``N`` of the instance and drops it.
+The routed stage's extraction kept those names for 711 nets, so the timing of the routed
+stage above, the clock-tree figures on it, and every repair after routing below read the
+clock tree with part of its wires missing. On the routed wires, with sign-off's extraction,
+the path from ``u_regs.fb_delay[7]`` to the scan input of
+``u_lms.g_pol[0].u_cmac_a.result_im[25]`` misses hold by 0.14 ns at tt, where the routed
+stage's SPEF gave it +0.61 ns. Commit 1bcf50d renames the nets in the extraction's own
+session before it writes SPEF and in each session that reads that SPEF with the database
+(``flow/names.tcl``); the stage after routing writes the new names into its database.
+
+Repair after routing: trials
+----------------------------
+
+Each trial ran on the routed stage's database in main's build at ten threads, and each was
+stopped. The first two used the routed SPEF before the renaming, the others after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - repair
+     - route of the changes
+     - router markers after each pass
+   * - first run (previous session)
+     - hold, slew, capacitance, setup: 2,036 cells, setup -2.47 to -0.86 ns
+     - the 5,664 nets with changed pins; other nets' wires kept
+     - 149,727 after the first pass (94,546 met1 shorts), 134,320 at 30% of the second
+   * - C
+     - the same
+     - the 5,664 nets globally (overflow allowed after 10 iterations, 9.5 minutes), then
+       every net from its guides
+     - 72,671, 47,462, 41,009, 23,754, 17,095, 14,368, 13,094
+   * - D2
+     - hold, slew, capacitance and fanout: 131 hold buffers in shift mode, 292 cells
+       resized and 263 buffers, 686 cells new or changed
+     - 2,900 nets, those that cross a changed cell on li1 or met1 included; overflow allowed
+       after 10 iterations (2.5 minutes)
+     - 26,487, 8,785, 7,187, 3,485, 2,378, 2,063, 1,820; of the 1,820, 954 were shorts with
+       an SRAM inside its outline (397 at ``u_table_h0``), where those global routes crossed
+       the tables
+   * - D3
+     - as D2
+     - as D2, with the global router's default iterations and no overflow (under three
+       minutes)
+     - 75,564 after the first pass (14 minutes), stopped at 60% of the second
+
+The previous session's second run, recorded above as an incremental global route of 8,703
+nets that had not ended after 45 minutes, was read from its log file, which OpenROAD writes
+behind its standard output; where it stood was not established. The repair after routing is
+now off (commit b28d923), and the stage renames the nets apart from their instances and the
+routed stage's diodes (``routed_diode_ROUND_N``), since the first antenna round after it
+found its first diode name taken (trial B below). Its repair code stays behind the switch.
+
+Trial B
+-------
+
+Trial B took the routed stage as it stands to GDS and sign-off in a second build folder at
+five threads, with the ECO stage at three, to find what sign-off says of this layout while
+the trials above ran. Its base revision ended with no router marker, 6 nets over their
+antenna ratio, setup -2.469 ns and hold -0.136 ns, and sign-off's routing, DRC and LVS
+checks passed on both revisions. Its stages after routing ran at other thread counts than
+the release build below, so none of its files are used.
+
+Release build
+-------------
+
+The release build is main's build folder at ten threads: the stages to the routed stage as
+above, and from 06:53 on commit b28d923 the stage after routing (repair off), three antenna
+rounds, fill, GDS and the ECO stages.
+
+- Antenna rounds: 24 nets over their ratio; round 1 placed 4 diodes in free sites for the 24
+  violating pins (the others are SRAM pins or had no free site within 10 um), 21 left; round 2, 71 diodes
+  from ``repair_antennas``, 10 left; round 3, 53 diodes, 6 left: ``net67`` and ``net1044``
+  at the address pins of ``u_cap_ref_v``, ``net977`` at ``u_table_h0``, and the input ports
+  ``mod_h[19]``, ``mod_v[17]`` and ``mod_v[6]``. No router marker after any round.
+- Fill: 39,040 filler cells; GDS streamed at 07:14.
+- Timing on the flow's own extraction (three corners loaded)::
+
+     repaired func: worst setup slack -2.469 ns, total -184.9 ns, worst hold slack -0.136 ns
+     repaired shift: worst setup slack 6.325 ns, total 0.0 ns, worst hold slack -0.136 ns
+
+ECO revision
+------------
+
+``make eco-synth eco-stage FLOW_THREADS=10`` from 07:17, on the release build's ``final.odb``
+and the patched synthesis of the previous session (44,462 cells)::
+
+   eco: the base route left 0 markers, so at most 20 passes of the router
+   eco: 146 cells and 146 nets added
+   eco: new cells legalized at most 54.3 um from their start
+   eco: 0 markers after the ECO's route, 0 of them as the base route left them
+   eco: 3 rerouted nets over their antenna ratio, 3 diodes added
+   eco: 149 cells added, 495 nets routed again
+   eco_repair: 389 cells and 272 nets open to the repair
+   eco_repair: func after setup repair: ss_100C_1v60 setup 0.102 ...
+   eco_repair: 0 cells added, 18 resized, 12 moved, the farthest 28.1 um
+   eco_repair: 137 nets to route again
+   eco_repair: 0 markers after the route, 0 of them as the patched route left them
+   eco_repair: 1 rerouted nets over their antenna ratio
+
+This is the first run of the ECO stage with one router call a session, and both calls ended
+with no marker. On the ECO revision's own extraction (three corners loaded) the paths through
+the new cells end at -0.148 ns at ss (+0.102 ns on the patched parasitics that the repair
+read); the worst path overall is the base revision's (-2.470 ns).
+
+Sign-off
+--------
+
+``SIGNOFF_RECORD=1 bash scripts/signoff.sh`` for each revision, as ``make signoff`` runs it,
+the base revision from 07:35 and the ECO revision from 08:01 (its first run, from 07:35,
+failed the clock-tree check on the row that still gave run 18's figures, and the rows were
+brought to this run's figures first). The first base run, from 07:17, failed routing, DRC
+and LVS only because ``signoff/pending`` still listed them; they pass, and the rows are gone.
+
+::
+
+   SIGNOFF OPEN xpic_tx (not signed off): 26 passed; open: antenna, slack, clocks, electrical;
+     not applicable: frozen, rebuilt, levels, record
+   signoff: xpic_tx with 0 failed and 4 open
+   SIGNOFF OPEN xpic_tx_eco (not signed off): 26 passed; open: antenna, slack, clocks,
+     electrical; not applicable: rebuilt, levels, faults, record
+   signoff: xpic_tx_eco with 0 failed and 2 open
+
+The own checks: the clock tree open at ss (base 3.004 to 3.808 ns, skew 0.804 ns; ECO 3.005
+to 3.811 ns, 0.807 ns), the floorplan open on its six listed items, the ECO room open at all
+four indexes (0.303 to 1.672 ns against 2.110 to 2.843 ns), scan shift and the reset check
+passing; the ECO's cell count passes with 149 added, 7 moved and none removed. The figures of
+both revisions are in the README's table and ``signoff/pending``.
+
+The clock slew miss (921 ps at tt) is on the ``clk_reg`` tree: its 16 leaves from the tree
+builder each drive bridge flops spread over up to 580 um (``clknet_4_2__leaf_clk_reg``:
+8 pins over 533 to 787 by 817 to 1399 um). The ``clk_dsp`` leaves of 20 pins on a
+``clkbuf_8`` reach 150 to 195 ps. The hold misses are on scan inputs between the ``u_regs``
+and ``u_lms`` branches of ``clk_dsp`` (at tt on the worst path, launch at 1.62 ns and capture
+at 2.21 ns). All three need a change before the tree stage or a repair after routing that
+converges.
+
+Hand-off
+--------
+
+``make handoff FLOW_THREADS=2`` for each revision from 07:35, beside the sign-off runs:
+``scripts/check_handoff.tcl`` passed 70 items on each. ``scripts/handoff_figures.py`` read the
+integration guide's port figures from the base revision's models; the ECO revision's differ
+from them by at most 0.007 ns.
+
 What was not run
 ----------------
 
-Neither revision went through ``make signoff`` on the mended RTL, and no hand-off views were
-written from it, so the README's table, ``runs/signoff.csv`` and the integration guide's
-timing figures stay those of run 18 (release 1.1). The ECO revision's patched sources were
-synthesized (44,462 cells, 400,874 um², against the base's 44,190) and their testbench runs and sign-off function checks
-(lock, design, bench, coverage, mutants) pass, with mutant 93 surviving as before. The ECO
-stage itself, with its single route per session, has not run.
+- A repair after routing that converges: the trials above were stopped, and the layout
+  reaches sign-off with the slack, hold, slew and capacitance that the repair on global routes
+  left.
+- A change to the clock trees for the clock slew, insertion and skew misses.
+- The release bars (``signoff run --release``), which an open item fails by definition.
+- ``make bench-taps`` and ``make eco-bench-taps`` in this session: the RTL and testbench are
+  those of the previous session, where both passed; CI runs ``make bench-taps``.
 
 CI (``.ci/run``) on commit c69a84f in a clean clone with an empty home folder, at four threads:
 10 passed, 0 failed, the floorplan check open on its six listed items.
