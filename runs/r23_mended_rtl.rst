@@ -406,3 +406,6 @@ What was not run
 
 CI (``.ci/run``) on commit c69a84f in a clean clone with an empty home folder, at four threads:
 10 passed, 0 failed, the floorplan check open on its six listed items.
+
+CI (``.ci/run``) on commit 19cf057, the release commit, in a clean clone with an empty home
+folder, at four threads: 10 passed, 0 failed, the floorplan check open on its six listed items.
