@@ -432,8 +432,10 @@ is a tap pass. After a completed tap pass the next is a table pass if ``dpd_enab
 and a tap pass otherwise; after a table pass the next is a tap pass. A pass that is
 refused (invalid or stale capture, or a table pass on a capture with ``capture_dpd`` = 0)
 sets ``pass_error`` and does not change the order. Setting ``auto_enable`` from 0 to 1
-starts the order again. A capture or pass that runs when ``auto_enable`` is set finishes,
-and the order then starts with a new capture and a tap pass. The kind of every later pass
+starts the order again. A manual capture or a pass that runs when ``auto_enable`` is set
+finishes, and the order then starts with a new capture and a tap pass. An auto capture that
+still runs from before ``auto_enable`` was cleared is kept as the first capture of the order,
+and a tap pass follows it. The kind of every later pass
 is chosen when that pass starts, from ``dpd_enable`` at that time. The next capture starts
 once the pass has ended, or at once after a refused pass, but never while a register
 access to a capture is waiting. The next capture takes its first sample at most 8 cycles
