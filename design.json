@@ -63,7 +63,10 @@
       "+test=reset_reg",
       "+test=reset_phase",
       "+test=capture_port",
-      "+test=engine_reset"
+      "+test=engine_reset",
+      "+test=abort_end",
+      "+test=reset_dsp_access",
+      "+test=reset_reg_auto"
     ]
   },
   "spec": "doc/interface.rst",
