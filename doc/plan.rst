@@ -1731,10 +1731,12 @@ wires list such pins, end with status 3, and are run again by make
 (``detailed_route_again``). On trial exit2's route (run 22) rerouting the nets of the markers
 and their neighbours, and moving or mirroring the cells under them, made more markers than it
 took away; going on with the wires as they were took the 38 markers to 3.
-The repair after routing is split the same way: ``flow/postroute.tcl`` repairs and routes the
-changed nets (``postrouted``), antenna rounds follow in sessions of their own
-(``repaired_antenna``), and ``flow/fill.tcl`` fills the rows and renames nets (``repaired``). A route
-counts as converged only at zero markers, in the routed, post-route and ECO stages alike.
+The stages after routing are split the same way: ``flow/postroute.tcl`` mends the clock trees
+and the chain ends on the routed parasitics (``flow/mend_clock.tcl``) and routes the changed
+nets (``postrouted``), ``flow/mend_hold.tcl`` puts delay cells in front of the pins that miss
+hold on that stage's extraction and routes them (``held``), antenna rounds follow in sessions
+of their own (``repaired_antenna``), and ``flow/fill.tcl`` fills the rows (``repaired``). A
+route counts as converged only at zero markers, in the routed, post-route and ECO stages alike.
 The 13 passes of run 17 took 3 hours at seven threads, the last three 17 to 32 minutes each
 because few of the router's windows are left to run side by side. Run 14 spent about 2 hours
 of ``make signoff`` outside the base route, so the route, the rest of the base revision and

@@ -18,6 +18,7 @@ flow_sdc := constraints/xpic_tx_common.sdc constraints/xpic_tx_func.sdc constrai
 flow_kit := $(flow_srams:%=$(FLOW_BUILD)/kit/%.lib) $(flow_srams:%=$(FLOW_BUILD)/kit/%.lef)
 flow_corners := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 flow_routed_spef := $(flow_corners:%=$(FLOW_BUILD)/routed_%.spef)
+flow_postrouted_spef := $(flow_corners:%=$(FLOW_BUILD)/postrouted_%.spef)
 flow_repaired_spef := $(flow_corners:%=$(FLOW_BUILD)/repaired_%.spef)
 
 # Run one OpenROAD stage: log name, script and any further variables
@@ -48,8 +49,11 @@ flow_inputs_routed_first := flow/route.tcl $(flow_common) $(FLOW_BUILD)/grouted.
 flow_inputs_routed_finish := flow/route_finish.tcl $(flow_common) $(FLOW_BUILD)/routed_first.odb
 flow_inputs_routed := flow/route_antenna.tcl flow/wires.tcl $(flow_common) $(FLOW_BUILD)/routed_finish.odb
 flow_inputs_routed_spef := flow/extract.tcl flow/names.tcl $(flow_common) $(flow_kit) $(FLOW_BUILD)/routed.odb
-flow_inputs_postrouted := flow/postroute.tcl flow/wires.tcl flow/names.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/routed.odb $(flow_routed_spef)
-flow_inputs_repaired_antenna := flow/route_antenna.tcl flow/wires.tcl $(flow_common) $(FLOW_BUILD)/postrouted.odb
+flow_inputs_postrouted := flow/postroute.tcl flow/mend_clock.tcl flow/mend.tcl flow/clock_balance.tcl flow/cts.tcl flow/wires.tcl flow/names.tcl \
+  $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/routed.odb $(flow_routed_spef)
+flow_inputs_postrouted_spef := flow/extract.tcl flow/names.tcl $(flow_common) $(flow_kit) $(FLOW_BUILD)/postrouted.odb
+flow_inputs_held := flow/mend_hold.tcl flow/mend.tcl flow/wires.tcl flow/names.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/postrouted.odb $(flow_postrouted_spef)
+flow_inputs_repaired_antenna := flow/route_antenna.tcl flow/wires.tcl $(flow_common) $(FLOW_BUILD)/held.odb
 flow_inputs_repaired := flow/fill.tcl $(flow_common) $(FLOW_BUILD)/repaired_antenna.odb
 flow_inputs_repaired_spef := flow/extract.tcl flow/names.tcl $(flow_common) $(flow_kit) $(FLOW_BUILD)/repaired.odb
 flow_inputs_repaired_timing := flow/timing.tcl flow/names.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/repaired.odb $(flow_repaired_spef)
@@ -183,8 +187,15 @@ $(flow_routed_spef) &: $(FLOW_BUILD)/routed_spef.inputs
 $(FLOW_BUILD)/postrouted.odb: $(FLOW_BUILD)/postrouted.inputs
 	@$(call flow_openroad_again,postrouted,flow/postroute.tcl)
 
+# Extract the mended clock trees in a session of its own, and mend hold on that extraction
+$(flow_postrouted_spef) &: $(FLOW_BUILD)/postrouted_spef.inputs
+	$(call flow_openroad,postrouted_spef,flow/extract.tcl,STAGE=postrouted)
+
+$(FLOW_BUILD)/held.odb: $(FLOW_BUILD)/held.inputs
+	@$(call flow_openroad_again,held,flow/mend_hold.tcl)
+
 $(FLOW_BUILD)/repaired_antenna.odb: $(FLOW_BUILD)/repaired_antenna.inputs
-	@$(call flow_antenna_rounds,repaired_antenna,postrouted,postroute_drc.rpt)
+	@$(call flow_antenna_rounds,repaired_antenna,held,held_drc.rpt)
 
 $(FLOW_BUILD)/repaired.odb: $(FLOW_BUILD)/repaired.inputs
 	$(call flow_openroad,repaired,flow/fill.tcl)

@@ -1,4 +1,5 @@
-# Repair after routing of xpic_tx
+# Stage after routing of xpic_tx: the clock and chain mends on the routed parasitics, or the
+# resizer's repair after routing, which is off
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] wires.tcl]
 source [file join [file dirname [info script]] names.tcl]
@@ -7,10 +8,10 @@ set block [ord::get_db_block]
 # Give the nets the names that the routed stage's extraction gave them, which every later stage keeps
 rename_nets_apart postroute
 
-# The repair is off, and the design goes to the antenna rounds and sign-off with the routed
-# stage's wires as they stand. Its timing repair works (on run 23's route, setup from -2.47 to
-# -0.86 ns with 2,036 cells changed; hold, slew, capacitance and fanout alone changed 686), but
-# no way of routing the changed nets again converged within this stage on that route:
+# The resizer's repair is off, and the stage mends the clock trees and chain ends instead
+# (flow/mend_clock.tcl); hold is mended in a stage of its own (flow/mend_hold.tcl). The
+# resizer's repair works (on run 23's route, setup from -2.47 to -0.86 ns with 2,036 cells
+# changed; hold, slew, capacitance and fanout alone changed 686), but no way of routing the changed nets again converged within this stage on that route:
 # - the 5,664 nets of the 2,036 cells, with the wires of other nets kept over the changed
 #   cells: 149,727 markers after the router's first pass, 94,546 of them met1 shorts;
 # - every net from its guides (trial C): 72,671, 47,462, 41,009, 23,754, 17,095, 14,368 and
@@ -147,7 +148,8 @@ if {$repair_after_routing && $routed_markers <= $repair_marker_limit} {
   set markers [drt::detailed_route_num_drvs]
   step "detailed_route: $markers markers"
 } else {
-  file copy -force $report_dir/route_drc.rpt $report_dir/postroute_drc.rpt
+  # Mend the clock trees and the chain ends on the routed parasitics, and route the changes
+  source [file join [file dirname [info script]] mend_clock.tcl]
 }
 
 # Give the routed stage's diodes names of their own: the antenna rounds after this stage name
@@ -162,6 +164,6 @@ foreach inst [$block getInsts] {
 }
 puts "postroute: $renamed diodes of the routed stage renamed routed_diode_ROUND_N"
 
-# Antenna repair follows in sessions of their own (flow/route_antenna.tcl), then fill
-# (flow/fill.tcl)
+# Hold is mended on this stage's extraction (flow/mend_hold.tcl), then antenna repair follows
+# in sessions of their own (flow/route_antenna.tcl), then fill (flow/fill.tcl)
 write_stage postrouted

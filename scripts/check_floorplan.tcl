@@ -434,7 +434,42 @@ foreach inst [$block getInsts] {
 verdict "scan flops" [expr {![llength $plain] && ![llength $free]}] \
   "[dict size $scan_flops] scan flops, [llength $plain] without scan, [llength $free] with SCE off $scan_enable_port"
 
-# Chains: from each scan_in through SCD to its scan_out, on one clock, ending on no synchronizer first stage
+# Chains: from each scan_in through SCD to its scan_out, on one clock, ending on no synchronizer first stage.
+# SCAN_STAGE names the database whose chains are judged, when it is not the one above: the
+# stage after routing ends a chain on another flop (flow/mend_clock.tcl), so sign-off judges
+# the chains of the final database. Its chains pass through the delay cells of hold repair.
+set scan_stage [expr {[info exists ::env(SCAN_STAGE)] ? $::env(SCAN_STAGE) : $stage}]
+if {$scan_stage ne $stage} {
+  set chain_db [odb::dbDatabase_create]
+  odb::read_db $chain_db $build_dir/$scan_stage.odb
+  set block [[$chain_db getChip] getBlock]
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} { dict set scan_flops $inst 0 }
+  }
+  puts "chains of the $scan_stage database, [dict size $scan_flops] scan flops"
+}
+proc scan_loads {net} {
+  set flops {}
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop $inst]} { lappend flops $inst }
+      if {[regexp {^sky130_fd_sc_hd__((clk)?buf_\d+|dlygate\w+|dlymetal\w+|clkdlybuf\w+)$} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [list $flops $ports]
+}
 set chains 0
 set walks {}
 set own_ends {}
@@ -502,6 +537,7 @@ dict for {clock bits} $scan_chain_clocks {
 }
 set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
 verdict chains [expr {$chains == $scan_chains && $unchained == 0}] "$chains of $scan_chains chains whole, $unchained scan flops on none"
+set block [ord::get_db_block]
 
 # Mouths: the nets that cross each inner mouth of a vertical channel, every class counted, within
 # the share of the free met2 and met4 tracks across the channel

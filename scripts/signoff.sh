@@ -56,8 +56,8 @@ own_check clock_tree env CLOCK_DB="$run/final.odb" \
   openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl
 
 if [ -z "$base" ]; then
-  # Hold the placement to the plan, utilization included
-  own_check floorplan env BUILD_DIR="$run" STAGE=placed openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+  # Hold the placement to the plan, utilization included, and the final chains to their ends
+  own_check floorplan env BUILD_DIR="$run" STAGE=placed SCAN_STAGE=final openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
   # Measure the setup room that the rounding ECO needs at each index instance
   own_check eco_room env BUILD_DIR="$run" STAGE=repaired openroad -exit -no_init -threads 4 scripts/eco_room.tcl
