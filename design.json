@@ -59,14 +59,11 @@
       "+test=tap_pass",
       "+test=table_pass",
       "+test=auto",
-      "+test=reset_dsp",
-      "+test=reset_reg",
+      "+test=resets",
       "+test=reset_phase",
       "+test=capture_port",
       "+test=engine_reset",
-      "+test=abort_end",
-      "+test=reset_dsp_access",
-      "+test=reset_reg_auto"
+      "+test=races"
     ]
   },
   "spec": "doc/interface.rst",

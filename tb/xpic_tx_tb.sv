@@ -3872,6 +3872,21 @@ module xpic_tx_tb;
       end
       "reset_dsp": bench.test_reset_dsp();
       "reset_reg": bench.test_reset_reg();
+      // Both domain resets in one run, and the three race tests in one run, so that sign-off's
+      // bench list of at most twelve runs holds every test
+      "resets": begin
+        bench.test_reset_dsp();
+        bench.test_reset_reg();
+      end
+      "races": begin
+        bench.test_abort_end();
+        bench.pulse_reg_reset(8);
+        bench.pulse_dsp_reset(8);
+        bench.test_reset_dsp_access();
+        bench.pulse_reg_reset(8);
+        bench.pulse_dsp_reset(8);
+        bench.test_reset_reg_auto();
+      end
       "reset_phase": bench.test_reset_phase();
       "capture_port": begin
         bench.test_pass_reads();
