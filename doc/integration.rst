@@ -11,8 +11,9 @@ grid. What the ports and registers do is given in the interface specification, a
 design plan derives the floorplan, clocking and budgets.
 
 The block is not signed off yet. Every open item stands in ``signoff/pending`` with its
-figure and the run that measured it. The views and figures below are those of release 1.2
-(run 23), laid out from the RTL as mended at commit 692f84f. You can use the views for
+figure and the run that measured it. The views and figures below are those of release 1.3
+(run 24): run 23's layout of the RTL as mended at commit 692f84f, with its clock trees,
+chain 7's end and hold mended after routing. You can use the views for
 floorplanning, timing budgets and grid planning now. Take the GDS for tape-out only from a
 revision that passes sign-off.
 
@@ -187,10 +188,10 @@ driving every data input and a load of 20 fF on every output. Every data port is
 registered next to its edge, so the port paths inside the block are a register, its
 buffers and the wire to the pin.
 
-The timing models of run 23 (release 1.2, base revision) give the figures below, as
+The timing models of run 24 (release 1.3, base revision) give the figures below, as
 ``scripts/handoff_figures.py`` reads them from the views. They were written from the routed
-database with no repair after routing, so the slack that the repair on global routes left
-is in them. Every arc counts from the block's clock pin and so includes the block's own
+database after the clock and hold mends, with no timing repair after routing, so the setup
+slack that the repair on global routes left is in them. Every arc counts from the block's clock pin and so includes the block's own
 insertion delay. A setup or hold figure is the largest value over every pin of the group and
 every entry of its tables. Clock to output is read at the first clock slew of each table and
 at a load of 20 fF.
@@ -203,41 +204,43 @@ at a load of 20 fF.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_dsp`` insertion, min to max
-     - 2.610 to 3.563
-     - 1.457 to 1.965
-     - 0.967 to 1.262
+     - 2.743 to 3.413
+     - 1.531 to 1.875
+     - 1.014 to 1.210
    * - ``clk_reg`` insertion, min to max
-     - 0.878 to 1.602
-     - 0.501 to 0.992
-     - 0.342 to 0.679
+     - 0.894 to 1.352
+     - 0.496 to 0.756
+     - 0.330 to 0.498
    * - modulator inputs, worst setup and hold
-     - -0.854, 1.960
-     - -0.524, 1.107
-     - -0.327, 0.748
+     - -1.052, 1.958
+     - -0.543, 1.106
+     - -0.344, 0.748
    * - observation inputs, worst setup and hold
-     - -2.386, 2.980
-     - -1.379, 1.659
-     - -0.907, 1.072
+     - -2.233, 2.912
+     - -1.297, 1.622
+     - -0.860, 1.050
    * - register port inputs, worst setup and hold
-     - 0.462, 1.029
-     - 0.143, 0.638
-     - 0.056, 0.426
+     - 0.431, 0.787
+     - 0.159, 0.466
+     - 0.071, 0.314
    * - DAC outputs, clock to output
-     - 3.871 to 4.528
-     - 2.101 to 2.436
-     - 1.360 to 1.555
+     - 4.080 to 4.649
+     - 2.209 to 2.503
+     - 1.434 to 1.602
    * - register port outputs, clock to output
-     - 2.954 to 4.841
-     - 1.529 to 2.536
-     - 0.992 to 1.564
+     - 3.108 to 4.479
+     - 1.617 to 2.307
+     - 1.038 to 1.425
 
-The ECO revision's models of run 23 differ from these by at most 0.007 ns.
+The ECO revision's models of run 24 differ from these by at most 0.017 ns (register port outputs,
+clock to output at ss_100C_1v60).
 
-At ss_100C_1v60 the ``clk_dsp`` insertion in the model reaches 3.563 ns against the 3.5 ns
-limit. The block's own clock tree check, on the sign-off parasitics of the same run, gives
-3.004 to 3.808 ns at the registers and macros, 0.804 ns of skew against the 0.6 ns allowed.
-The ``clk_reg`` insertion spreads from 0.878 to 1.602 ns at ss, because the tree builder's
-leaves reach the bridge's flops across up to 580 um.
+At ss_100C_1v60 the ``clk_dsp`` insertion in the model reaches 3.413 ns. The block's own
+clock tree check, on the sign-off parasitics of the same run, gives 3.104 to 3.667 ns at the
+registers and macros, over the 3.5 ns limit at the latest sinks of the ``u_lms`` branch, with
+0.563 ns of skew against the 0.6 ns allowed. The ``clk_reg`` insertion spreads from 0.894 to
+1.352 ns at ss, on the tree that the stage after routing builds again over clusters of the
+bridge's flops.
 
 Power
 -----
@@ -260,8 +263,8 @@ The requirements allow a static drop of 3% per rail (54 mV at 1.8 V) for the blo
 chip grid together, because their drops add. The block takes 1% (18 mV) of it, measured
 from the strap ends with ideal supplies there, and leaves 2% (36 mV) to the chip grid from
 the supply to every strap end. Run 10 measured 0.31% (5.5 mV) at 113.0 mW on the
-testbench workload, with the met4 straps of each supply 40.48 um apart, and run 23
-(release 1.2) 0.33% (5.9 mV) on ``VDD`` and 0.30% on ``VSS`` at 96.7 mW with the present
+testbench workload, with the met4 straps of each supply 40.48 um apart, and run 24
+(release 1.3) 0.33% (5.9 mV) on ``VDD`` and 0.30% on ``VSS`` at 96.9 mW with the present
 pitch of 80.96 um, near the design plan's estimate of about 0.3% (section "Power grid"). The
 share leaves about three times that for the SRAMs' real power and the finished route. The
 block's own sign-off bar is still the whole 3%, so no check holds it to the share, and you
@@ -382,27 +385,28 @@ hold ``final.odb`` and ``xpic_tx.gds`` like the base revision's::
      - result
    * - cells added
      - 200
-     - 149: 146 of the rounding logic and 3 antenna diodes beside the gates of rerouted nets
-       (run 23)
+     - 148: 146 of the rounding logic and 2 antenna diodes beside the gates of rerouted nets
+       (run 24)
    * - cells moved
      - 500
-     - 7, and 18 resized by the ECO's timing repair (run 23)
+     - 9, and 13 of the base revision's cells resized (run 24)
    * - nets routed again
      -
-     - 495 by the ECO stage and 137 by its timing repair, each in one router call that
-       ended with no marker (run 23)
+     - 491 by the ECO stage and 142 by its timing repair, each in one router call that
+       ended with no marker (run 24)
    * - setup slack at ss_100C_1v60
      - 0 ns
-     - -2.470 ns, against -2.469 ns in the base revision; the paths through the new cells
-       end at -0.148 ns in the ECO stages' own timing (run 23)
+     - -2.420 ns, as in the base revision; the paths through the new cells end at -0.139 ns
+       in the ECO stages' own timing (run 24)
    * - hold slack
      - 0 ns
-     - -0.138 ns at tt, against -0.136 ns, on scan inputs (run 23)
+     - +0.228 ns at ss, +0.081 ns at tt and +0.049 ns at ff, against +0.230, +0.083 and
+       +0.048 ns in the base revision (run 24)
    * - static IR drop
      - 3%
-     - 0.33% on VDD and 0.30% on VSS, as in the base revision (run 23)
+     - 0.33% on VDD and 0.30% on VSS, as in the base revision (run 24)
 
-Its hand-off views of run 23 passed the same check as the base revision's.
+Its hand-off views of run 24 passed the same check as the base revision's.
 
 Neither revision is signed off. The ECO revision keeps every open item of the base
 revision, and ``signoff/pending`` lists its figures under its own name.

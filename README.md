@@ -8,57 +8,57 @@ eight of the kit's OpenRAM macros, and is taken to sign-off with the project's o
 and OpenROAD Tcl flow. Two revisions are delivered: the base revision, which truncates the
 gain-table index, and the ECO revision, which rounds it.
 
-![Routed xpic_tx of release 1.2 (run 23): the eight SRAMs round the edges and the logic between them](runs/xpic_tx_routed.png)
+![Routed xpic_tx of release 1.3 (run 24): the eight SRAMs round the edges and the logic between them](runs/xpic_tx_routed.png)
 
-**Release 1.2, not signed off.** Release 1.2 is main with the stage scripts of commit b28d923. Both revisions were built in
-run 23 from synthesis of the mended RTL to GDS in one build folder at ten threads, went
-through the sign-off command and the own checks (`runs/r23_mended_rtl.rst`), and `make
-handoff` built the views of both and passed their check. Neither revision is signed off.
-Each ends SIGNOFF OPEN with 26 checks passing, and every miss is in `signoff/pending` with
-its figure. Releases 1.0 (commit 505446b, run 14) and 1.1 (commit df0835e, run 18) were not
-signed off either.
+**Release 1.3, not signed off.** Release 1.3 is main with the stage scripts of commit 2d83e83.
+Run 24 took run 23's routed database, mended its clock trees, chain 7's end and hold in two
+stages after routing (`runs/r24_clock_hold_mend.rst`), and built both revisions on through
+GDS in one build folder at ten threads; both went through the sign-off command and the own
+checks, and `make handoff` built the views of both and passed their check. Neither revision
+is signed off. Each ends SIGNOFF OPEN with 26 checks passing, and every miss is in
+`signoff/pending` with its figure. Releases 1.0 (commit 505446b, run 14), 1.1 (commit
+df0835e, run 18) and 1.2 (commit 19cf057, run 23) were not signed off either.
 
 What passes in both: function and the testbench at one, two and three taps, coverage and
 mutants, equivalence (for the ECO, its netlist against the patched RTL), the RTL check,
 crossings, constraints, placement, macros, power grid, power and IR drop, gate-level
-simulation, routing, DRC, LVS, scan shift and the reset check. The ECO revision also passes
-the frozen check against the base revision and its cell count. What is open in both:
-six nets over their antenna ratio (seven in the ECO revision); setup at the slow corner, where the worst paths run
-from the engine's slot token and the table read registers into the multipliers; hold on scan
-inputs at every corner; slew and capacitance on routed nets, the repair after routing being
-off because no way of routing its changes again converged; clock slew on the `clk_reg`
-leaves, whose flops the placement spreads over some 600 um, and on the fullest `clk_dsp`
-leaves; the clock tree's insertion and skew at the slow corner; and the floorplan's density
-budgets, among them the ECO's whitespace, whose setup room is short at all four index
+simulation, routing, DRC, LVS, hold and the clk_dsp skew at every corner, scan shift, chain 7's end and the reset
+check. The ECO revision also passes the frozen check against the base revision and its cell
+count. What is open in both: six nets over their antenna ratio (eight in the ECO revision);
+setup at the slow corner, where the worst paths run from the engine's slot token into the
+multipliers; slew and capacitance on routed nets, the resizer's repair after routing being off
+because no way of routing its changes again converged; clock slew on four leaves, 181 ps against
+150 ps; the `clk_dsp` insertion at the slow corner, 3.667 ns against 3.5 ns; and the floorplan's
+density budgets, among them the ECO's whitespace, whose setup room is short at all four index
 instances.
 
 ## Targets and results
 
-Figures come from run 23 at release 1.2 (`runs/r23_mended_rtl.rst`, `runs/signoff.csv`).
+Figures come from run 24 at release 1.3 (`runs/r24_clock_hold_mend.rst`, `runs/signoff.csv`).
 Slack is on sign-off's extraction, one corner at a time.
 
 | target | specification | base revision | ECO revision | state |
 |---|---|---|---|---|
-| clk_dsp period at ss_100C_1v60 | 12.5 ns | setup -2.469 ns, 317 of 10,346 endpoints (185.4 ns in all), worst from `u_lms.slot_token_q[10]` into a multiplier of the engine | -2.470 ns, 324 endpoints (186.6 ns in all), the base revision's worst path; the paths through the new cells -0.148 ns in the ECO stages' own timing after their repair | open |
-| hold at every corner | 0 ns or better | -0.101 ns at ss, -0.136 ns at tt and -0.106 ns at ff (20, 55 and 71 endpoints), all on scan inputs | -0.102 ns at ss, -0.138 ns at tt and -0.107 ns at ff (20, 55 and 72 endpoints), on scan inputs | open |
+| clk_dsp period at ss_100C_1v60 | 12.5 ns | setup -2.420 ns, 335 of 10,346 endpoints (185.8 ns in all), worst from `u_lms.slot_token_q[10]` into a multiplier of the engine | -2.420 ns, 339 endpoints (188.8 ns in all), the base revision's worst path; the paths through the new cells -0.139 ns in the ECO stages' own timing after their repair | open |
+| hold at every corner | 0 ns or better | +0.230 ns at ss, +0.083 ns at tt, +0.048 ns at ff, in both modes | +0.228 ns at ss, +0.081 ns at tt, +0.049 ns at ff, in both modes | met |
 | latency, modulator to DAC | at most 12 cycles | 10 cycles | 10 cycles | met |
 | throughput | one sample per polarization per cycle | 1,000 samples per 1,000 cycles | the same | met |
 | adaptation pass | 512 x (TAPS + 1) cycles plus at most 16 | 1,039 at one tap (tail 15) | the same | met |
-| cells | about 40,000 estimated | 44,190 after synthesis; 50,480 placed and routed besides taps, fill and decaps (2,587 of them antenna diodes), 495,754 um² in sign-off's count | 44,462 after synthesis of the patched RTL; 50,629 placed and routed besides taps, fill and decaps, 497,140 um² | recorded |
-| ECO size | at most 200 cells added and 500 moved | | 149 added (146 of the rounding logic, 3 antenna diodes), 7 moved, none removed; 495 nets routed again by the ECO stage and 137 by its timing repair | met |
+| cells | about 40,000 estimated | 44,190 after synthesis; 50,427 placed and routed besides taps, fill and decaps (2,562 of them antenna diodes), 496,132 um² in sign-off's count | 44,462 after synthesis of the patched RTL; 50,575 placed and routed besides taps, fill and decaps, 497,541 um² | recorded |
+| ECO size | at most 200 cells added and 500 moved | | 148 added (146 of the rounding logic, 2 antenna diodes), 9 moved, none removed; 491 nets routed again by the ECO stage and 142 by its timing repair | met |
 | outline | 3:2, die area at most 2,975,304 um² | die 2103.58 x 1414.40 um, 2,975,304 um² | the same | met |
-| global routing on met1 to met4 | no overflow | 504 overflowing cells at the first global route, 806 after the repair on global routes | the base's route | open |
-| clk_dsp insertion, every corner | at most 3.5 ns | 3.808 ns at ss, 2.101 ns at tt, 1.348 ns at ff | 3.811 ns at ss, 2.102 ns at tt, 1.349 ns at ff | open |
-| clk_dsp skew, every corner | within 0.6 ns | 0.804 ns at ss, 0.481 ns at tt, 0.288 ns at ff | 0.807 ns at ss, 0.483 ns at tt, 0.289 ns at ff | open |
-| detailed routing | clean | no router marker; sign-off's routing check passes; 6 nets over their antenna ratio | no router marker; the routing check passes; 7 nets over their antenna ratio | open |
+| global routing on met1 to met4 | no overflow | run 23's route: 504 overflowing cells at the first global route, 806 after the repair on global routes | the base's route | open |
+| clk_dsp insertion, every corner | at most 3.5 ns | 3.667 ns at ss, 2.016 ns at tt, 1.299 ns at ff (release 1.2: 3.808 ns at ss, release 1.1: 3.776 ns) | 3.666 ns at ss, 2.015 ns at tt, 1.299 ns at ff | open |
+| clk_dsp skew, every corner | within 0.6 ns | 0.563 ns at ss, 0.319 ns at tt, 0.194 ns at ff | 0.561 ns at ss, 0.318 ns at tt, 0.194 ns at ff | met |
+| detailed routing | clean | no router marker; sign-off's routing check passes; 6 nets over their antenna ratio | no router marker; the routing check passes; 8 nets over their antenna ratio | open |
 | DRC and LVS | clean | both pass | both pass | met |
-| slew, capacitance, clock slew | the Liberty and SDC limits; 150 ps on clock pins | 1,867 and 514 pins over at ss; SRAM address pins over their 0.04 ns and data outputs over their capacitance at tt and ff; clock slew 921 ps at tt on a `clk_reg` leaf, 511 clock pins over | 1,858 and 507 pins over at ss; the SRAM pins as in the base revision; clock slew 922 ps at tt, 531 clock pins over | open |
-| power on the workload | | 96.7 mW, with the SRAMs' assumed 3 mW each | 96.8 mW | estimate |
+| slew, capacitance, clock slew | the Liberty and SDC limits; 150 ps on clock pins | 1,823 and 509 pins over at ss; SRAM address pins over their 0.04 ns and data outputs over their capacitance at tt and ff; clock slew 181 ps at tt on a `clk_reg` leaf, 47 clock pins over on four leaves (release 1.2: 921 ps, release 1.1: 320 ps) | 1,800 and 502 pins over at ss; the SRAM pins as in the base revision; clock slew 184 ps at tt, 47 clock pins over | open |
+| power on the workload | | 96.9 mW, with the SRAMs' assumed 3 mW each | 97.1 mW | estimate |
 | static IR drop | within 3% per rail | 0.33% (5.9 mV) VDD, 0.30% VSS | 0.33% VDD, 0.30% VSS | met |
 | testbench, coverage, mutants | sign-off bars | pass; mutant 93 survives, listed in the design review | pass on the patched sources, the same survivor | met |
 | testbench at one, two and three taps | every test | every run passes (`make bench-taps`) | every run passes on the patched sources (`make eco-bench-taps`) | met |
-| scan chains | eight, seven on clk_dsp | 7 x 696 or 697 flops and 131 on clk_reg, shift simulated on the final netlist | the base's chains, shift simulated | met |
-| floorplan check | the plan's budgets | six items miss (`signoff/pending`): the north channel's density 66.6% against 66%, chain 7's end 93 um from its port against 81 um, and the ECO whitespace round the four index instances (58.0 to 69.7% against 55%) | the base's placement | open |
+| scan chains | eight, seven on clk_dsp | 7 x 696 or 697 flops and 131 on clk_reg, shift simulated on the final netlist; chain 7 ends 73 um from `scan_out[7]`, within its 83 um | the base's chains, shift simulated | met |
+| floorplan check | the plan's budgets | five items miss at sign-off (`signoff/pending`): the north channel's density 66.6% against 66% and the ECO whitespace round the four index instances (58.0 to 69.7% against 55%); CI's check of the placed database also reads chain 7's end at 93 um against 81 um, before the stage after routing ends the chain again | the base's placement | open |
 
 **Revisions.** The base revision truncates the table index. The ECO revision (patch
 `eco/xpic_index_round.patch`, stages `flow/eco.tcl` and `flow/eco_repair.tcl`,
@@ -68,7 +68,8 @@ keeps the macros, pins, power grid and clock tree, routes its new cells in one r
 and then repairs the timing of the paths through them in a session of its own.
 `doc/integration.rst` says what differs at the ports and in the views. No script or patch of
 an ECO or metal change has become unneeded with the new layout: the index-rounding patch and
-its two stages are the ECO revision.
+its two stages are the ECO revision, and the mends after routing are stages of the flow that
+every build runs.
 
 **How the layout stands.** The flow is revision 4 of the plan (`doc/plan.rst`): the middle
 tables beside the corner captures, each wide channel holding the part of the netlist with the
@@ -77,13 +78,19 @@ mode read alone, each corner extracted with the kit's rules and via resistances,
 global routes, and the route in stages that each run in a session of their own: 13 router
 passes, up to 20 more on the first route's wires, and three antenna rounds. On the mended
 netlist the route converges, with no router marker after its finish stage and each antenna
-round. The stage after routing renames the nets apart from their instances and leaves the
-wires as they stand: its timing repair is off, because no way of routing its changes again
-converged within the stage (`flow/postroute.tcl` lists the trials). So the slack, slew and
-capacitance left by the repair on global routes reach sign-off unrepaired. The clock trees
-are those of the tree stage: `clk_reg` from the tree builder, whose leaves reach the bridge's
-flops across some 600 um, and `clk_dsp` level by level, with leaves of up to 20 pins on a
-`clkbuf_8`.
+round. Two stages after routing then mend what the route left, on its extraction. The first
+(`flow/postroute.tcl`, `flow/mend_clock.tcl`) sizes up the clk_dsp leaves whose pins are
+slow, takes the tree stage's pads out of the latest paths and puts pads in front of the
+early branches, so that every sink lies within 0.4 ns of the latest, builds `clk_reg` again
+with the tree stage's own procedures, ends each chain on its flop nearest its port, and
+routes the changed nets. The second (`flow/mend_hold.tcl`) puts a delay cell in front of
+every pin under 0.05 ns of hold on the first one's extraction, and routes them. Both routes
+converge with no marker. The resizer's timing repair after routing stays off, because no way
+of routing its thousands of changes again converged (`flow/postroute.tcl` lists the trials),
+so the setup slack, slew and capacitance left by the repair on global routes reach sign-off
+unrepaired. The clk_dsp tree stage still balances on placement estimates and `clk_reg` still
+comes from the tree builder at that stage; the mend after routing corrects both on the routed
+wires.
 
 **RTL freeze.** The RTL was frozen at commit 1a6d21f. It changed once after the freeze, at
 commit f4362b8, to make the captures single-ported, because the routing reports of runs
