@@ -12,13 +12,14 @@ proc net_pin_map {} {
 }
 
 # Open the global router's incremental mode before the edits, with no layer adjustment and two
-# congestion iterations. It reads the routed wires as the grid's use, which leaves little room
-# anywhere, and with the ECO stage's adjustments and its default iterations it sent the changed
-# nets far round: on the first run of the clock mend on run 23's route, 10 um nets came back at
-# 3.5 mm and clk_dsp branch nets went from 0.8 to 4 mm, with setup at -64 ns. With these
-# settings the guides of the same 665 nets summed 297 mm against 355 mm, every clock net's
-# within about three times its old wire's length, and no more guides inside SRAM outlines (75
-# against 74 with the router's infinite capacity, all at the SRAM pins).
+# congestion iterations, both given when the mode opens. It reads the routed wires as the
+# grid's use, which leaves little room anywhere, and with the ECO stage's adjustments and its
+# default iterations it sent the changed nets far round: on the first run of the clock mend on
+# run 23's route the 1,838 nets that changed went from 342.5 to 455.5 mm of wire, a 9.7 um net
+# to 3,543 um and the clk_dsp branch net clock_dsp_3 from 1,752 to 5,055 um, and setup read
+# -64 ns. With these settings the 1,056 nets that changed went from 236.4 to 238.5 mm, the
+# most (clock_dsp_0_1) from 1,180 to 1,397 um. Options given only when the mode closes
+# changed none of its guides.
 proc mend_start_routing {} {
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock met3-$::max_routing_layer
   foreach layer $::signal_layers {

@@ -18,7 +18,7 @@
 # 3. clk_reg is built again as the tree stage builds clk_dsp: leaves over clusters of at most
 #    the cluster size and diameter, then buffers over groups of leaves;
 # 4. a scan chain whose last flop is not the one of its flops nearest its scan_out ends on that
-#    one instead (chain 7 of run 23: last flop 93 um from scan_out[7], the nearest 71 um).
+#    one instead (chain 7 of run 23: last flop 93 um from scan_out[7], the nearest 73 um).
 # The changed nets are routed again here, and hold is mended on the extraction of the result
 # (flow/mend_hold.tcl).
 
