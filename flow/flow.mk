@@ -49,7 +49,7 @@ flow_inputs_routed_first := flow/route.tcl $(flow_common) $(FLOW_BUILD)/grouted.
 flow_inputs_routed_finish := flow/route_finish.tcl $(flow_common) $(FLOW_BUILD)/routed_first.odb
 flow_inputs_routed := flow/route_antenna.tcl flow/wires.tcl $(flow_common) $(FLOW_BUILD)/routed_finish.odb
 flow_inputs_routed_spef := flow/extract.tcl flow/names.tcl $(flow_common) $(flow_kit) $(FLOW_BUILD)/routed.odb
-flow_inputs_postrouted := flow/postroute.tcl flow/mend_clock.tcl flow/mend.tcl flow/clock_balance.tcl flow/cts.tcl flow/wires.tcl flow/names.tcl \
+flow_inputs_postrouted := flow/postroute.tcl flow/mend_clock.tcl flow/mend.tcl flow/scan_walk.tcl flow/clock_balance.tcl flow/cts.tcl flow/wires.tcl flow/names.tcl \
   $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/routed.odb $(flow_routed_spef)
 flow_inputs_postrouted_spef := flow/extract.tcl flow/names.tcl $(flow_common) $(flow_kit) $(FLOW_BUILD)/postrouted.odb
 flow_inputs_held := flow/mend_hold.tcl flow/mend.tcl flow/wires.tcl flow/names.tcl $(flow_common) $(flow_sdc) $(flow_kit) $(FLOW_BUILD)/postrouted.odb $(flow_postrouted_spef)

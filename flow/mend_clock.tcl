@@ -24,6 +24,7 @@
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] mend.tcl]
+source [file join [file dirname [info script]] scan_walk.tcl]
 
 # Bound of a leaf's pin slew at ss_100C_1v60 in ns. Slews at tt_025C_1v80 are 1.55 to 1.7 times
 # smaller on run 23's routed clock, so 0.215 ns keeps the pins under about 0.135 ns at tt against
@@ -338,30 +339,6 @@ proc reach_from {inst place} {
   lassign [$inst getLocation] x y
   return [expr {abs([um $x] - [lindex $place 0]) + abs([um $y] - [lindex $place 1])}]
 }
-# A cell that passes a scan path on: a buffer, or a delay cell that hold repair put in
-proc passes_scan {inst} {
-  return [regexp {^sky130_fd_sc_hd__((clk)?buf_\d+|dlygate\w+|dlymetal\w+|clkdlybuf\w+)$} [[$inst getMaster] getName]]
-}
-# Scan flops whose SCD a net reaches through such cells, and the output ports it reaches
-proc scan_next {net} {
-  set flops {}
-  set ports {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal]} continue
-      if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop $inst]} { lappend flops $inst }
-      if {[passes_scan $inst]} { lappend pending [[$inst findITerm X] getNet] }
-    }
-  }
-  return [list $flops $ports]
-}
-
 # Take out the buffers left driving nothing, from a net back towards its driver
 proc drop_dangling {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {

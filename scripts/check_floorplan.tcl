@@ -449,26 +449,9 @@ if {$scan_stage ne $stage} {
   }
   puts "chains of the $scan_stage database, [dict size $scan_flops] scan flops"
 }
+source [file join [file dirname [info script]] .. flow scan_walk.tcl]
 proc scan_loads {net} {
-  set flops {}
-  set ports {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL"} continue
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal]} continue
-      if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop $inst]} { lappend flops $inst }
-      if {[regexp {^sky130_fd_sc_hd__((clk)?buf_\d+|dlygate\w+|dlymetal\w+|clkdlybuf\w+)$} [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  return [list $flops $ports]
+  return [scan_next $net]
 }
 set chains 0
 set walks {}
