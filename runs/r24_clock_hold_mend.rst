@@ -13,17 +13,18 @@ Causes
 Read on run 23's databases and the flow's extraction, one corner at a time, in analysis
 sessions outside the flow (the postrouted stage prints the figures at ss again):
 
-- At ss_100C_1v60 without derating, the clk_dsp sinks of the ``u_lms`` branch reached their
-  flops at 3.74 to 4.00 ns and those of ``u_capture`` at 3.69 to 3.88 ns, against 3.21 to
-  3.57 ns on the free branch and 3.15 to 3.31 ns on ``u_regs`` (derated figures). The tree
+- At ss_100C_1v60, with the constraints' derating, the clk_dsp sinks of the ``u_lms`` branch
+  reached their flops at 3.74 to 4.00 ns and those of ``u_capture`` at 3.69 to 3.88 ns,
+  against 3.21 to 3.57 ns on the free branch and 3.15 to 3.31 ns on ``u_regs``. The tree
   stage balances the branches on placement estimates; on the routed wires the two gated
   branches, whose trunks run from the pin to their clock gates, came out 0.4 to 0.5 ns late.
-  Every hold miss ran into ``u_lms`` or ``u_capture`` from another branch, all on scan inputs
-  but one functional data pin.
+  Every hold miss ended in ``u_lms`` or ``u_capture`` and started in another branch (20, 55
+  and 69 endpoints at ss, tt and ff in these sessions), on the scan inputs where sign-off
+  reported them.
 - The ``clk_reg`` tree from the tree builder: 25 buffers, 16 leaves of ``clkbuf_16``, each
   over bridge flops as far as 580 um apart, 0.83 to 0.92 ns of pin slew at tt on four of
   them.
-- The clk_dsp leaves: 93 of them had pins over 0.215 ns at ss (about 0.135 ns at tt; the
+- The clk_dsp leaves: 93 of them had a pin over 0.215 ns at ss (about 0.135 ns at tt; the
   slews at tt were 1.55 to 1.7 times smaller), the worst 0.23 ns at tt on a 20-pin
   ``clkbuf_8``.
 - Chain 7 ended on ``u_bridge.wdata_q[28]``, 93 um from ``scan_out[7]``, where the nearest
