@@ -248,3 +248,7 @@ What was not run
   over their ratio beyond the base revision's six.
 - The resizer's repair after routing (setup, slew, capacitance), off as in run 23.
 - The release bars (``signoff run --release``), which an open item fails by definition.
+
+CI (``.ci/run``) on commit 96fd775 in a clean clone with an empty home folder, at four threads:
+10 passed, 0 failed, the floorplan check open on its listed items (CI reads the placed
+database, where chain 7 still ends at 93 um).
